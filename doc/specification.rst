@@ -1,0 +1,453 @@
+Skarn-FSYNC specification
+=========================
+
+Skarn-FSYNC finds the start of each pilot-on DVB-S2X physical-layer frame in
+a symbol stream whose carrier may be off by up to a quarter of the symbol
+rate. It decodes the frame's 8-bit PLS code, passes the symbols on with the
+frame start tagged, and gives the carrier loop a seed: the frequency bin, the
+complex SOF correlation and the PLS code. It runs on one 80 MHz symbol clock
+(``clk_sym``) with a 50 MHz report clock (``clk_rpt``) for the control
+processor, in sky130hd with eight 512x32 SRAMs. The block is one flat level
+named ``fsync``.
+
+Ports, registers, the configuration packet and the report word are given in
+the interface description. This document gives the detection method, the
+arithmetic to the bit, the pipeline and its latency, the memories, the
+floorplan and the clocking. The reference model in ``model/`` implements the
+arithmetic below exactly, and the testbench compares every output beat with
+it.
+
+Frame geometry
+--------------
+
+A frame starts with a 90-symbol PL header: the 26-symbol SOF and the 64-symbol
+PLS code, both pi/2-BPSK. Slots of 90 symbols follow, with a 36-symbol pilot
+block after every 16 slots. The pilots and the payload are scrambled by the
+PL scrambler, whose index ``i`` counts from 0 at the first symbol after the
+header (ETSI EN 302 307-1, clause 5.5.4).
+
+.. table:: Windows correlated for one lag
+
+   ======  ========================  ======  =========
+   Window  Symbols from frame start  Length  Pair sums
+   ======  ========================  ======  =========
+   SOF     0 to 25                   26      13
+   P1      1530 to 1565              36      18
+   P2      3006 to 3041              36      18
+   P3      4482 to 4517              36      18
+   P4      5958 to 5993              36      18
+   ======  ========================  ======  =========
+
+Pilot block ``p`` (1 to 4) starts at symbol ``90 + 1440 p + 36 (p - 1)`` and
+its symbol ``k`` has scrambler index ``1440 p + 36 (p - 1) + k``. A frame of
+``S`` slots has ``floor((S - 1) / 16)`` pilot blocks, so only frames of 65
+slots or more carry four of them and are detected. Normal frames of every
+modulation qualify, as do short frames of QPSK (90 slots). Short frames of
+8PSK (60 slots) and above are out of scope.
+
+Detection
+---------
+
+For a candidate frame start (a lag ``L``) the five windows are correlated
+against their known symbols. Every known symbol lies on a diagonal, so it can
+be written as ``c = exp(j pi/4) j^a`` with a two-bit rotation ``a``. We
+multiply each received symbol by ``j^-a``, which is a swap and negation of I
+and Q. This equals the product with the true conjugate ``conj(c)``, turned by
+a common 45 degrees, so bin magnitudes are unaffected. The seed removes the
+45 degrees (see `Header decoder`_).
+
+A carrier offset of a quarter cycle per symbol turns the phase by 6.5 turns
+across the SOF alone, so each window is first reduced to sums of adjacent
+symbol pairs. The pair sums form a sequence at half the symbol rate, and a
+16-point DFT of it gives 16 bins spaced 1/32 cycle per symbol, which cover the
+range of plus and minus 0.25. A pilot window has 18 pair sums, and the last
+two are added onto the first two before the transform. This is exact at the
+16 bin frequencies. The SOF has 13 pair sums and three zeros.
+
+Each bin's squared magnitude is summed over the five windows, and the largest
+bin gives the lag's metric. A peak search over lags picks the frame start.
+The header decoder then refines the frequency, derotates the SOF and PLS
+symbols of that lag, forms the seed and decodes the PLS code.
+
+Rotations
+~~~~~~~~~
+
+Rotation ``a`` maps a received symbol ``(I, Q)`` to ``u`` as follows. The
+result is 9 bits signed, because -128 negates to 128.
+
+.. table:: Removal of a known symbol
+
+   ===  ================  =========
+   a    u = r j^-a        (uI, uQ)
+   ===  ================  =========
+   0    r                 (I, Q)
+   1    r times -j        (Q, -I)
+   2    r times -1        (-I, -Q)
+   3    r times j         (-Q, I)
+   ===  ================  =========
+
+The SOF is ``0x18D2E82``, sent most significant bit first. SOF symbol ``k``
+carries bit ``b(k)`` and has ``a = 2 b(k) + (k mod 2)`` (modulo 4). A PLS
+symbol ``k`` (26 to 89) is removed with ``a = k mod 2``, and its data bit
+stays in the sign. Pilot symbol ``k`` of block ``p`` has ``a = R_n(i)``, the
+PL scrambler's value at its index ``i``.
+
+PL scrambler
+~~~~~~~~~~~~
+
+The scrambler is the Gold code of the standard. The sequence ``x`` has
+``x(i+18) = x(i+7) + x(i)`` (modulo 2), starting from ``x(0) = 1`` and
+``x(1..17) = 0``. The sequence ``y`` has
+``y(i+18) = y(i+10) + y(i+7) + y(i+5) + y(i)``, starting from all ones. For
+code index ``n``:
+
+* ``z_n(i) = x((i + n) mod 262143) + y(i)`` (modulo 2)
+* ``R_n(i) = 2 z_n((i + 131072) mod 262143) + z_n(i)``
+
+The configuration parser holds ``x`` advanced by ``n`` and by
+``n + 131072``, and ``y`` and ``y`` advanced by 131072, as four 18-bit
+registers. It reaches ``x`` advanced by ``n`` with a jump of 512 steps per
+cycle and single steps after that (at most 1,023 cycles), then steps all four
+through the 5,904 indices up to the end of the fourth pilot block, and stores
+the 144 values of ``R`` of the four pilot blocks into a shadow table.
+
+Pair sums and folding
+~~~~~~~~~~~~~~~~~~~~~
+
+For window symbols ``u(k)``, the pair sums are ``s(m) = u(2m) + u(2m+1)``
+(10 bits signed). The transform input ``x(m)``, m = 0 to 15, is 11 bits
+signed:
+
+* SOF: ``x(m) = s(m)`` for m up to 12, and 0 for 13 to 15.
+* Pilot windows: ``x(0) = s(0) + s(16)``, ``x(1) = s(1) + s(17)``, and
+  ``x(m) = s(m)`` for 2 to 15.
+
+Transform
+~~~~~~~~~
+
+The transform computes ``X(b) = sum of x(m) W^(b m)`` with
+``W = exp(-j 2 pi / 16)``, as two radix-4 stages with a twiddle multiplication
+between them. With ``m = 4 m1 + m2`` and ``b = b1 + 4 b2`` (all of m1, m2, b1
+and b2 from 0 to 3), and ``(-j)^n`` meaning a swap and negation:
+
+1. ``Y(m2, b1) = sum over m1 of x(4 m1 + m2) (-j)^(m1 b1)``, 13 bits signed.
+2. ``Z(m2, b1) = Y(m2, b1) W^e`` with ``e = m2 b1``.
+3. ``X(b1 + 4 b2) = sum over m2 of Z(m2, b1) (-j)^(m2 b2)``, 15 bits signed.
+
+For ``e = 0`` the twiddle passes ``Y`` unchanged, and for ``e = 4`` it is
+``(YQ, -YI)``. The other exponents use constants ``(c, s)`` in units of
+1/1024, and the products are floored:
+
+* ``ZI = (YI c + YQ s) >>> 10``
+* ``ZQ = (YQ c - YI s) >>> 10``
+
+.. table:: Twiddle constants
+
+   ===  =====  =====
+   e    c      s
+   ===  =====  =====
+   1    946    392
+   2    724    724
+   3    392    946
+   6    -724   724
+   9    -946   -392
+   ===  =====  =====
+
+Here ``>>>`` is an arithmetic shift right, so every rounding in this
+document rounds towards minus infinity.
+
+Bins and metric
+~~~~~~~~~~~~~~~
+
+The squarers take the transform outputs rounded to 12 bits,
+``XS = X >>> 3``. The magnitude of bin ``b`` for one window is
+``M(b) = (XSI^2 + XSQ^2) >> 5`` (17 bits unsigned). Each bin accumulates
+``M(b)`` over the five windows of a lag into a 20-bit sum ``A(b)``, which
+cannot overflow. The lag's metric is the largest ``A(b)``, and its bin is the
+lowest ``b`` that reaches it. Bin ``b`` stands for the frequency ``b/32``
+cycle per symbol, with ``b`` from 8 to 15 read as ``b - 16``.
+
+The widths were chosen with the model. A clean frame with symbols at 64
+per component and no offset gives a pilot bin of 2,304 per component before
+rounding and a metric near 23,000, while random data gives about 140 a
+window and bin.
+
+Peak search
+~~~~~~~~~~~
+
+A lag is evaluated once the line holds its 5,994 symbols. The peak search
+keeps at most one open candidate:
+
+1. A lag whose metric is at least the threshold opens a candidate when there
+   is none, and the header decoder starts on it.
+2. While a candidate for lag ``L`` is open, lags ``L+1`` to ``L+120`` can
+   replace it with a strictly larger metric. The decoder then restarts on the
+   new lag, and the count of 120 starts again from it. A tie keeps the
+   earlier lag.
+3. After lag ``L+120`` has been evaluated, the candidate is closed. Its seed
+   and metric are frozen with the lag's sequence number, and the next lag can
+   open a new candidate.
+
+A closed candidate's symbol leaves the line eight lags after it was closed
+(see `Latency`_), and it carries ``out_sof`` with the frozen seed. So the
+tags depend only on the symbols, never on output back-pressure. Two frame
+starts closer than 121 lags give one tag, on the larger.
+
+Header decoder
+~~~~~~~~~~~~~~
+
+The decoder reads the 90 header symbols ``r(0..89)`` of the winning lag from
+segment D and works in two passes. Its inputs are those symbols and the
+winning bin ``b`` (read as -8 to 7).
+
+Derotation uses an 8-bit phase ``t`` (256 steps a turn) and a table of
+``COS(t) = round(127 cos(2 pi t / 256))`` and
+``SIN(t) = round(127 sin(2 pi t / 256))``, rounded half away from zero.
+Derotating ``u`` by ``t`` gives 10 bits signed:
+
+* ``vI = (uI COS(t) + uQ SIN(t)) >>> 7``
+* ``vQ = (uQ COS(t) - uI SIN(t)) >>> 7``
+
+Coarse pass. SOF symbols are removed with their rotations and derotated at
+``t(k) = (8 b k) mod 256``. The two halves ``C1`` (k = 0 to 12) and ``C2``
+(k = 13 to 25) are summed. For ``b = -8`` both ends of the range are tried,
+``b = -8`` and ``b = +8``, and the one with the larger
+``|C1 + C2|^2`` is kept. A tie keeps -8. The kept value is the seed bin
+``B``, from -8 to 8.
+
+Residual frequency. ``D = C2 conj(C1)`` is formed in full precision, and
+``x0 = DI >>> 8`` and ``y0 = DQ >>> 8``. A 14-step CORDIC in vectoring mode
+finds its angle ``z`` in units of 1/65536 turn:
+
+1. If ``x0 < 0``, start from ``(-x0, -y0)`` with ``z = -32768``. Otherwise
+   start from ``(x0, y0)`` with ``z = 0``.
+2. For ``i`` from 0 to 13: if ``y >= 0``, then ``x += y >>> i``,
+   ``y -= x >>> i`` and ``z += ATAN(i)``. Otherwise ``x -= y >>> i``,
+   ``y += x >>> i`` and ``z -= ATAN(i)``. Both updates use the old ``x`` and
+   ``y``, and ``z`` wraps at 16 bits.
+3. ``ATAN`` is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3
+   and 1.
+
+The residual is ``fr = (z 5041) >>> 16``, the angle over 13 symbols, and the
+refined frequency is ``F = 2048 B + fr`` in units of 1/65536 cycle per
+symbol.
+
+Fine pass. All 90 symbols are derotated at ``t(k) = ((F k) mod 65536) >> 8``.
+The SOF correlation is ``C = sum of v(k)`` over the SOF (k = 0 to 25). Each
+PLS symbol gives a soft value
+``soft(k) = (vI(k) CI + vQ(k) CQ) >>> 10`` (13 bits signed).
+
+Seed. ``seed_corr = C (1 - j)``, that is ``seed_corr_i = CI + CQ`` and
+``seed_corr_q = CQ - CI``. This is the SOF correlation with the true
+conjugates of the known symbols, scaled by the square root of 2, and its phase
+is the carrier phase at the first SOF symbol, the one tagged with
+``out_sof``. ``seed_bin`` is ``B``.
+
+PLS decoding. The 8-bit PLS code ``P = p7 ... p0`` is sent as 64 bits ``y``
+(DVB-S2X, ETSI EN 302 307-2, clause 5.5.2): the 32-bit word
+``g = p7 G7 + p6 G6 + ... + p1 G1`` (modulo 2) with
+``G7 = 0x90AC2DDD``, ``G6 = 0x55555555``, ``G5 = 0x33333333``,
+``G4 = 0x0F0F0F0F``, ``G3 = 0x00FF00FF``, ``G2 = 0x0000FFFF`` and
+``G1 = 0xFFFFFFFF`` gives ``y(2i) = g(i)`` and ``y(2i+1) = g(i) + p0``, where
+``g(i)`` is bit ``31 - i``. The sent bits are ``y`` plus the header
+scrambling word ``0x719D83C953422DFA``, most significant bit first. Codes 0
+to 127 are those of DVB-S2, and codes 128 and up are the DVB-S2X MODCODs.
+
+The decoder descrambles the soft values into ``q(m) = soft(26 + m)``,
+negated where the scrambling bit is 1. For each hypothesis of ``(p7, p0)``,
+in the order (0,0), (0,1), (1,0), (1,1):
+
+1. ``w(i) = q(2i) + q(2i+1)`` if ``p0 = 0``, else ``q(2i) - q(2i+1)``, for
+   ``i`` from 0 to 31. If ``p7 = 1``, ``w(i)`` is negated where bit
+   ``31 - i`` of ``G7`` is 1.
+2. A 32-point fast Hadamard transform gives
+   ``T(a) = sum of w(i) (-1)^popcount(a AND i)``.
+
+The decoded code is the first strict maximum of ``|T(a)|`` over the four
+hypotheses in order and ``a`` from 0 to 31. Then ``p6`` to ``p2`` are bits
+0 to 4 of ``a``, and ``p1 = 1`` where ``T(a)`` is negative.
+
+The decoder must finish within 480 cycles of its start, which leaves margin
+within the 120 lags (600 cycles at full rate) before its candidate closes.
+
+Configuration
+-------------
+
+A configuration packet carries the code index ``n`` and the 20-bit threshold
+(format in the interface description). It applies to the frames that start
+after it in the stream. The generator fills the shadow table and the new
+values are swapped in when the first lag after the packet is evaluated, which
+is 5,994 symbols after the packet, or 29,970 cycles at full rate. The
+generator needs at most 7,000 cycles. A packet that completes while another is
+waiting for its swap is accepted and discarded, and the next report flags it.
+Packets must therefore be at least 5,994 symbols apart. The input never
+stalls on a packet.
+
+After a reset of ``clk_sym`` the code index is 0 and the threshold is 6,000.
+
+Pipeline
+--------
+
+Symbols are accepted at most once every five cycles. A free-running phase
+counter runs 0 to 4, and ``in_ready`` can be high only in phase 0. The cycle
+in which a symbol is accepted is cycle 0 of its lag.
+
+.. table:: One lag at one transform per cycle
+
+   =======  ==================================================
+   Cycle    Step
+   =======  ==================================================
+   0        symbol accepted into the input register
+   1        all windows shift
+   2        pair sums registered beside each window
+   3 to 7   SOF, P1, P2, P3, P4 into the transform input register
+   +1       first radix-4 stage
+   +2, +3   twiddle multiplication
+   +4       second radix-4 stage
+   +5, +6   squared magnitudes
+   +7       accumulate (one-cycle loop)
+   +8, +9   bin maximum over 16 bins
+   =======  ==================================================
+
+P4 enters the transform at cycle 7, so the metric of the lag is registered
+at cycle 16, within the 18 cycles that the requirements allow from the
+acceptance of the last P4 symbol. An assertion in the RTL checks this.
+
+``TRANSFORM_CYCLES`` selects one transform per cycle (1, 16 Msym/s) or per
+two cycles (2, 8 Msym/s). Only 1 is built, see `Open items`_.
+
+Latency
+~~~~~~~
+
+The lag evaluated when symbol ``N`` is accepted is ``L = N - 5993``. Symbols
+leave from an output tap 6,121 symbols behind the newest, so symbol ``L``
+leaves when symbol ``L + 6121`` is accepted. A candidate closes after lag
+``L + 120`` is evaluated, 16 cycles after symbol ``L + 6113`` is accepted,
+which is eight lags before its symbol leaves.
+
+After a reset of ``clk_sym`` the line refills. The peak search starts once
+5,994 symbols have been accepted, and ``out_valid`` can rise once 6,122 have,
+so no unwritten SRAM word reaches a window or the output. Symbols still in
+the line at a reset are lost.
+
+Memories
+--------
+
+Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` hold the line at two symbols per
+word, two macros to a segment. Each segment is a ring of 1,024 words,
+addressed by bits 10 to 1 of the symbol's sequence number, with bit 9 of the
+address choosing the macro. A word holds the even symbol in bits 15 to 0 and
+the odd one in bits 31 to 16, each as ``{I, Q}``. Only port 0 is used, and
+port 1 is tied off (``csb1`` high, ``clk1`` and ``addr1`` low). Read data
+arrives after the falling edge, so it is captured by a register beside the
+macro and has half a cycle to get there.
+
+.. table:: Segments
+
+   =======  ==========================================  =======  ================
+   Segment  Between                                     Symbols  Live words
+   =======  ==========================================  =======  ================
+   A        P4 and P3                                   1,440    720
+   B        P3 and P2                                   1,440    720
+   C        P2 and P1                                   1,440    720
+   D        P1 and the output tap, SOF window included  1,658    829
+   =======  ==========================================  =======  ================
+
+Each segment writes one word every two symbols and reads one word every two
+symbols at its tap. Segment D also reads the output tap and serves the header
+decoder. The line's own accesses take fixed cycles of the lag, and the decoder
+uses the cycles that the line leaves free, at least seven of every ten at
+full rate, so its 46 reads never delay the line. A frame that starts on an
+odd symbol spans 46 words, and the unused half words are dropped.
+
+Clocks, resets and modes
+------------------------
+
+.. table:: Clocks
+
+   ===========  ===========  ==============================  ===========================
+   Clock        Port         Period                          Domain
+   ===========  ===========  ==============================  ===========================
+   ``clk_sym``  ``clk_sym``  12.5 ns (func), 50 ns (shift)   everything but the report
+   ``clk_rpt``  ``clk_rpt``  20 ns (func), 50 ns (shift)     report output registers
+   ===========  ===========  ==============================  ===========================
+
+The clocks are asynchronous. Each has an active-low reset, ``rst_sym_n`` and
+``rst_rpt_n``, asserted asynchronously and released through a two-stage
+synchronizer. The report crosses by a four-phase request and acknowledge,
+each through a two-flop synchronizer, with the data held in a register that
+has no reset. The interface description gives the outcome of each reset
+alone.
+
+The modes are ``func`` and ``shift``. Full scan has eight chains in
+``clk_sym`` and one in ``clk_rpt``, so no chain crosses a domain, and no
+chain ends on a synchronizer's first stage. Clock gates are sky130 sdlclkp
+cells with ``scan_en`` on the test enable. ``test_mode`` bypasses the reset
+synchronizers.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long east-west, sized so that the standard
+cells of the first synthesized netlist and the eight macros fill 46% of the
+core. The SRAMs (683.1 by 416.5 um) stand in two rows of four, the north row
+in R0 and the south row in MX, so that the port-0 pins of every macro face a
+central channel. Segment A is the west column and D the east column.
+
+Logic follows the line from west to east through the channel. The input stage
+and P4 sit at the west end, P3, P2 and P1 between the columns, and the SOF
+window, header decoder and output stage at the east end. The transform and
+bins sit at the channel's centre. The report logic sits at the north side of
+the centre and reaches its pins through the gap between the middle columns.
+
+.. table:: Pins
+
+   ================================================  ==============================
+   Interface                                         Edge
+   ================================================  ==============================
+   ``clk_sym``, ``rst_sym_n``                        south, west end
+   ``in_*``                                          west
+   ``out_*``, ``seed_*``                             east
+   ``clk_rpt``, ``rst_rpt_n``, ``rpt_*``             north
+   ``scan_en``, ``test_mode``, ``scan_in``,          south
+   ``scan_out``
+   ================================================  ==============================
+
+The power grid is met4 straps running north-south and met5 straps running
+east-west. The SRAMs block met4 over most of their area and have port-0 pins
+on met4, so the met4 straps stop at each macro's halo and only met5 crosses
+the macros, joining their met4 supply rails by via4. Signals use met1 to
+met4.
+
+The clock enters at the southwest corner. A trunk of clkbuf_16 repeaters
+about every millimetre runs to the centre of the channel, where the tree
+builder takes over with a skew bound. From the pin to the worst sink, a
+channel corner at the east end, the budget is about 1.3 ns to the centre,
+1.0 ns to the corner and 1.1 ns through a leaf-level clock gate and the last
+buffer, or 3.4 ns of the 3.8 ns limit.
+
+Budgets
+-------
+
+.. table:: Budgets at ss, 1.60 V, 100 C
+
+   ==============================  =================================================
+   Item                            Budget
+   ==============================  =================================================
+   Logic per stage                 about 10 ns of 12.5 ns, after 0.4 ns uncertainty,
+                                   5% derate, clock-to-Q and setup
+   Placed slack (trial)            no worse than -0.625 ns (5% of the period)
+   Insertion delay, skew           3.8 ns, 0.7 ns
+   IR drop                         3% per rail with 5 mW per SRAM
+   Lag latency                     18 cycles to the bin maximum
+   Throughput                      5 cycles per lag
+   ==============================  =================================================
+
+Open items
+----------
+
+* ``TRANSFORM_CYCLES = 2`` is not built. The first synthesis decides whether
+  it is needed to come nearer 36,000 cells.
+* The DVB-S2X header code above follows our reading of the standard's PL
+  signalling clause. The generator word for ``p7`` must be checked against
+  the standard's own table before tape-out.

@@ -1,0 +1,174 @@
+Skarn-FSYNC units
+=================
+
+The block is one level, ``fsync``, with seven units and four wrappers. This
+page gives the signals between them and the cycle in which each one is valid,
+so that every unit can be written and tested on its own. Cycle numbers count
+from the cycle in which a symbol is accepted (cycle 0), as in the pipeline
+table of the specification. A value "visible in cycle c" was registered on the
+rising edge that starts cycle c.
+
+A symbol is 16 bits, ``{I, Q}``, with I in bits 15 to 8. Every symbol gets a
+16-bit sequence number ``seq``, counting accepted untagged beats from 0 after
+a reset of ``clk_sym`` and wrapping at 65,536. A lag is named by the sequence
+number of its first SOF symbol. All lag and sequence comparisons are modulo
+65,536.
+
+.. table:: Units
+
+   ==================  ====================================================================
+   Module              Contents
+   ==================  ====================================================================
+   ``fsync``           reset synchronizers, phase counter, input register, sequence and
+                       fill counts, output buffer, tag and seed registers, scan ports
+   ``fsync_cfg``       packet parser, PL scrambler stepping, shadow and active pilot tables,
+                       threshold, swap count
+   ``fsync_line``      eight SRAMs in four segments, pair packing, window registers
+                       (170 symbols), output tap, decoder read port on segment D
+   ``fsync_corr``      symbol rotation, pair sums and folding for the five windows
+   ``fsync_fft16``     five-way window selection and the 16-point transform
+   ``fsync_bins``      squarers, accumulators, bin maximum, peak search
+   ``fsync_hdr``       header decoder (two passes, CORDIC, FHT)
+   ``fsync_report``    waiting report, flags, four-phase crossing, report output
+   ``fsync_sram``      one SRAM, port 1 tied off, read data register
+   ``fsync_clock_gate``  one sdlclkp clock gate
+   ``fsync_sync``      two-flop synchronizer
+   ``fsync_reset_sync``  reset synchronizer with ``test_mode`` bypass
+   ==================  ====================================================================
+
+Top
+---
+
+The phase counter runs 0 to 4 from the release of the reset. ``in_ready`` is
+high in phase 0 when the output buffer has room for one more symbol, counting
+any push still on its way. ``sym_accept`` and ``cfg_accept`` are one-cycle
+pulses in cycle 0 for an untagged and a tagged beat. The input register holds
+the symbol in cycle 1, together with ``shift`` and the symbol's ``seq``.
+
+``fill`` counts accepted symbols after the reset and stops at 6,122. The lag
+``seq - 5993`` is evaluated when ``fill`` has reached 5,994 with this symbol
+(``lag_enable``). The symbol with ``seq - 6121`` leaves the output tap when
+``fill`` has reached 6,122.
+
+The tag register takes the decoder's seed, the lag and its metric at
+``cand_close``. When the output symbol with that sequence number is pushed
+into the output buffer it carries ``out_sof``, and the tag register is
+cleared. The seed ports take the tag's values when that beat reaches the head
+of the buffer, and the report is made when it transfers.
+
+Configuration
+-------------
+
+.. table:: ``fsync_cfg``
+
+   ==================  ===  =====  ======================================================
+   Signal              Dir  Width  Meaning
+   ==================  ===  =====  ======================================================
+   ``cfg_accept``      in   1      tagged beat accepted (cycle 0)
+   ``cfg_word``        in   16     its word
+   ``sym_accept``      in   1      untagged beat accepted (cycle 0)
+   ``pilot_rotation``  out  288    active table, block ``p`` position ``k`` at bits
+                                   ``2 (36 (p-1) + k) + 1`` to ``2 (36 (p-1) + k)``
+   ``threshold``       out  20     active threshold
+   ``packet_dropped``  out  1      one-cycle pulse when a packet is discarded
+   ==================  ===  =====  ======================================================
+
+The active table and threshold change only in cycle 1 of the 5,994th symbol
+after a packet, so the correlator's cycle 2 and the bins' threshold sample of
+that lag see the new values and the lag before sees the old ones.
+
+Line
+----
+
+.. table:: ``fsync_line``
+
+   ==================  ===  ==========  ==================================================
+   Signal              Dir  Width       Meaning
+   ==================  ===  ==========  ==================================================
+   ``shift``           in   1           cycle 1 of an accepted symbol
+   ``symbol``          in   16          the symbol, in cycle 1
+   ``seq``             in   16          its sequence number, in cycle 1
+   ``window_sof``      out  26 x 16     frame symbols 0 to 25 of lag ``seq - 5993``
+   ``window_p1``       out  36 x 16     frame symbols 1530 to 1565
+   ``window_p2``       out  36 x 16     frame symbols 3006 to 3041
+   ``window_p3``       out  36 x 16     frame symbols 4482 to 4517
+   ``window_p4``       out  36 x 16     frame symbols 5958 to 5993
+   ``tap_valid``       out  1           output tap symbol ready, cycle 3
+   ``tap_symbol``      out  16          the symbol with ``seq - 6121``
+   ``decoder_request`` in   1           decoder wants a word of segment D
+   ``decoder_address`` in   10          word address, bits 10 to 1 of a sequence number
+   ``decoder_grant``   out  1           the read is issued in this cycle
+   ``decoder_valid``   out  1           read data visible, two cycles after the grant
+   ``decoder_data``    out  32          the word
+   ==================  ===  ==========  ==================================================
+
+Windows are flat buses with element ``k`` of a window (frame symbol order) at
+bits ``16 k + 15`` to ``16 k``. They change only in cycle 1 and are visible
+from cycle 2. The line prefetches each tap word in the previous lag, so every
+window shift takes its symbols from registers.
+
+Correlator and transform
+------------------------
+
+``fsync_corr`` registers the transform inputs ``x(m)`` of all five windows in
+cycle 2 (visible from cycle 3) and holds them until the next lag's cycle 2.
+They are buses of 16 complex values, each ``{xI, xQ}`` of 11 bits signed,
+with ``m`` at bits ``22 m + 21`` to ``22 m``.
+
+``fsync_fft16`` loads its input register from SOF, P1, P2, P3 and P4 at the
+ends of cycles 3 to 7, as counted from a ``select_start`` pulse in cycle 2.
+Its output is 16 complex values of 15 bits, with ``transform_valid``,
+``transform_first`` (SOF) and ``transform_last`` (P4) beside them. P4's
+output is visible in cycle 12.
+
+Bins and peak search
+--------------------
+
+``fsync_bins`` takes the transform output, ``lag_enable`` and the lag's
+sequence number carried from cycle 2, and samples ``threshold`` in cycle 2
+of each lag. The metric and bin of the lag are registered in cycle 16. The
+peak search gives:
+
+.. table:: Candidate signals
+
+   ==================  =====  ======================================================
+   Signal              Width  Meaning
+   ==================  =====  ======================================================
+   ``cand_open``       1      a lag opened or replaced the candidate (pulse)
+   ``cand_lag``        16     the candidate's lag
+   ``cand_bin``        4      its bin, 0 to 15 as the transform gives it
+   ``cand_metric``     20     its metric
+   ``cand_close``      1      the candidate closed (pulse), with the same fields
+   ==================  =====  ======================================================
+
+An assertion checks that the metric of a lag is registered at most 18 cycles
+after its last P4 symbol was accepted.
+
+Header decoder
+--------------
+
+``fsync_hdr`` starts on ``cand_open`` and restarts on the next one, dropping
+its work. It reads the 46 words from ``cand_lag`` on through the line's
+decoder port, and gives ``decoder_busy``, a ``decoder_done`` pulse and the
+seed (``bin`` 5 bits, ``corr_i`` and ``corr_q`` 16 bits, ``pls`` 8 bits),
+which holds until the next start. An assertion checks that it is never busy
+at ``cand_close``.
+
+Report
+------
+
+``fsync_report`` takes a ``report_push`` pulse with the bin, PLS and metric
+in ``clk_sym`` and the ``packet_dropped`` pulse, and drives ``rpt_valid``
+and ``rpt_data`` in ``clk_rpt``. It holds the waiting report, both flags,
+the data register without reset and the two synchronizers.
+
+Wrappers
+--------
+
+``fsync_sram`` holds one ``sky130_sram_2kbyte_1rw1r_32x512_8`` with port 1
+tied off. An access set up in cycle c is taken on the edge that ends it, and
+its read data is registered on the next edge, so it is visible in cycle
+c + 2. ``fsync_clock_gate`` holds one ``sky130_fd_sc_hd__sdlclkp_4`` with the
+enable on ``GATE`` and ``scan_en`` on ``SCE``. ``fsync_sync`` is a two-flop
+synchronizer with no reset. ``fsync_reset_sync`` asserts at once and releases
+on the second edge, and ``test_mode`` passes the pin through.
