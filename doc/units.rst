@@ -16,25 +16,25 @@ number of its first SOF symbol. All lag and sequence comparisons are modulo
 
 .. table:: Units
 
-   ==================  ====================================================================
-   Module              Contents
-   ==================  ====================================================================
-   ``fsync``           reset synchronizers, phase counter, input register, sequence and
-                       fill counts, output buffer, tag and seed registers, scan ports
-   ``fsync_cfg``       packet parser, PL scrambler stepping, shadow and active pilot tables,
-                       threshold, swap count
-   ``fsync_line``      eight SRAMs in four segments, pair packing, window registers
-                       (170 symbols), output tap, decoder read port on segment D
-   ``fsync_corr``      symbol rotation, pair sums and folding for the five windows
-   ``fsync_fft16``     five-way window selection and the 16-point transform
-   ``fsync_bins``      squarers, accumulators, bin maximum, peak search
-   ``fsync_hdr``       header decoder (two passes, CORDIC, FHT)
-   ``fsync_report``    waiting report, flags, four-phase crossing, report output
-   ``fsync_sram``      one SRAM, port 1 tied off, read data register
+   ====================  ==================================================================
+   Module                Contents
+   ====================  ==================================================================
+   ``fsync``             reset synchronizers, phase counter, input register, sequence and
+                         fill counts, output buffer, tag and seed registers, scan ports
+   ``fsync_cfg``         packet parser, PL scrambler stepping, shadow and active pilot tables,
+                         threshold, swap count
+   ``fsync_line``        eight SRAMs in four segments, pair packing, window registers
+                         (170 symbols), output tap, decoder read port on segment D
+   ``fsync_corr``        symbol rotation, pair sums and folding for the five windows
+   ``fsync_fft16``       five-way window selection and the 16-point transform
+   ``fsync_bins``        squarers, accumulators, bin maximum, peak search
+   ``fsync_hdr``         header decoder (two passes, CORDIC, FHT)
+   ``fsync_report``      waiting report, flags, four-phase crossing, report output
+   ``fsync_sram``        one SRAM, port 1 tied off, read data register
    ``fsync_clock_gate``  one sdlclkp clock gate
-   ``fsync_sync``      two-flop synchronizer
+   ``fsync_sync``        two-flop synchronizer
    ``fsync_reset_sync``  reset synchronizer with ``test_mode`` bypass
-   ==================  ====================================================================
+   ====================  ==================================================================
 
 Top
 ---
@@ -44,6 +44,13 @@ high in phase 0 when the output buffer has room for one more symbol, counting
 any push still on its way. ``sym_accept`` and ``cfg_accept`` are one-cycle
 pulses in cycle 0 for an untagged and a tagged beat. The input register holds
 the symbol in cycle 1, together with ``shift`` and the symbol's ``seq``.
+
+The pipeline control that every unit shares is ``shift`` (cycle 1) and
+``lag_start`` (cycle 2, ``shift`` delayed by one), with ``lag_seq`` (the
+lag's sequence number, ``seq - 5993``) and ``lag_enable`` valid beside
+``lag_start``. The correlator registers its outputs on ``lag_start``, the
+transform starts its selection on it, and the bins sample the threshold and
+the lag on it.
 
 ``fill`` counts accepted symbols after the reset and stops at 6,122. The lag
 ``seq - 5993`` is evaluated when ``fill`` has reached 5,994 with this symbol
@@ -82,25 +89,25 @@ Line
 
 .. table:: ``fsync_line``
 
-   ==================  ===  ==========  ==================================================
-   Signal              Dir  Width       Meaning
-   ==================  ===  ==========  ==================================================
-   ``shift``           in   1           cycle 1 of an accepted symbol
-   ``symbol``          in   16          the symbol, in cycle 1
-   ``seq``             in   16          its sequence number, in cycle 1
-   ``window_sof``      out  26 x 16     frame symbols 0 to 25 of lag ``seq - 5993``
-   ``window_p1``       out  36 x 16     frame symbols 1530 to 1565
-   ``window_p2``       out  36 x 16     frame symbols 3006 to 3041
-   ``window_p3``       out  36 x 16     frame symbols 4482 to 4517
-   ``window_p4``       out  36 x 16     frame symbols 5958 to 5993
-   ``tap_valid``       out  1           output tap symbol ready, cycle 3
-   ``tap_symbol``      out  16          the symbol with ``seq - 6121``
-   ``decoder_request`` in   1           decoder wants a word of segment D
-   ``decoder_address`` in   10          word address, bits 10 to 1 of a sequence number
-   ``decoder_grant``   out  1           the read is issued in this cycle
-   ``decoder_valid``   out  1           read data visible, two cycles after the grant
-   ``decoder_data``    out  32          the word
-   ==================  ===  ==========  ==================================================
+   ====================  ===  ==========  ==================================================
+   Signal                Dir  Width       Meaning
+   ====================  ===  ==========  ==================================================
+   ``shift``             in   1           cycle 1 of an accepted symbol
+   ``symbol``            in   16          the symbol, in cycle 1
+   ``seq``               in   16          its sequence number, in cycle 1
+   ``window_sof``        out  26 x 16     frame symbols 0 to 25 of lag ``seq - 5993``
+   ``window_p1``         out  36 x 16     frame symbols 1530 to 1565
+   ``window_p2``         out  36 x 16     frame symbols 3006 to 3041
+   ``window_p3``         out  36 x 16     frame symbols 4482 to 4517
+   ``window_p4``         out  36 x 16     frame symbols 5958 to 5993
+   ``tap_valid``         out  1           output tap symbol ready, cycle 3
+   ``tap_symbol``        out  16          the symbol with ``seq - 6121``
+   ``decoder_request``   in   1           decoder wants a word of segment D
+   ``decoder_address``   in   10          word address, bits 10 to 1 of a sequence number
+   ``decoder_grant``     out  1           the read is issued in this cycle
+   ``decoder_valid``     out  1           read data visible, two cycles after the grant
+   ``decoder_data``      out  32          the word
+   ====================  ===  ==========  ==================================================
 
 Windows are flat buses with element ``k`` of a window (frame symbol order) at
 bits ``16 k + 15`` to ``16 k``. They change only in cycle 1 and are visible
@@ -116,7 +123,7 @@ They are buses of 16 complex values, each ``{xI, xQ}`` of 11 bits signed,
 with ``m`` at bits ``22 m + 21`` to ``22 m``.
 
 ``fsync_fft16`` loads its input register from SOF, P1, P2, P3 and P4 at the
-ends of cycles 3 to 7, as counted from a ``select_start`` pulse in cycle 2.
+ends of cycles 3 to 7, as counted from the ``lag_start`` pulse in cycle 2.
 Its output is 16 complex values of 15 bits, with ``transform_valid``,
 ``transform_first`` (SOF) and ``transform_last`` (P4) beside them. P4's
 output is visible in cycle 12.

@@ -1,0 +1,78 @@
+Skarn-FSYNC design review
+=========================
+
+The plan was reviewed twice before design work, each time by working
+concrete cases through it and recomputing its budgets. Every case below
+showed a fault in the plan as written. The fix is now part of the
+specification, and the last column names the test or run that covers it.
+
+First review
+------------
+
+.. table:: Findings of the first review
+
+   ==  ================================================================  ========  ===============================================  ==========================================
+   #   Failing case                                                      Severity  Fix                                              Covered by
+   ==  ================================================================  ========  ===============================================  ==========================================
+   1   Derotating the PLS at the bin centre only. At 1/64 cycle per      high      The decoder estimates the residual frequency     bench run ``offsets`` (bin centre,
+       symbol from the centre the phase turns a whole turn over the 64             from the two SOF halves and derotates at the     +-1/128, +-1/64), seed and PLS code
+       PLS symbols, and the correct codeword correlates to zero.                   refined frequency.                               checked against the model
+   2   +0.25 and -0.25 both fall into bin -8. At +0.24, derotating at    high      At bin -8 the decoder correlates the SOF at      bench run ``offsets`` (+-0.25, +-0.24)
+       -0.25 leaves 0.49 cycle per symbol and the seed is wrong.                   both ends and keeps the larger. ``seed_bin``
+                                                                                   is 5 bits, -8 to 8.
+   3   A frame starting on an odd symbol spans 46 words of segment D,    medium    The decoder reads 46 words and drops the         bench run ``phase`` (even and odd starts)
+       and 45 were read, so half of all frames lost a header symbol.               unused half words.
+   4   Four pilot blocks need 65 slots, not 64, since a frame of S       low       Specification and model say 65 slots or more.    specification, model frame generator
+       slots has floor((S-1)/16) blocks.
+   5   After reset the taps read SRAM words never written: X metrics     medium    A fill count enables the peak search at 5,994    bench runs ``startup`` and ``reset_sym``,
+       in simulation and 6,121 beats of power-up contents on silicon.              symbols and ``out_valid`` at 6,122, and          four-state run
+                                                                                   restarts on a ``clk_sym`` reset.
+   6   A false peak at lag L and the true one at L+20: the decoder,      high      One open candidate, replaced by a strictly       bench run ``peaks`` (false peak, equal
+       busy with L, could not serve the true frame before its symbol               larger metric, which restarts the decoder. A     peaks)
+       left, so a false tag went out with the true frame's seed.                   tie keeps the earlier lag.
+   7   A ``clk_sym`` reset just before the report clock captures the     medium    The report data register has no reset and        bench runs ``reset_sym`` and
+       data clears it under the capture. A ``clk_rpt`` reset after a               loads only while request and acknowledge are     ``reset_rpt``
+       read but before the acknowledge crossed delivers it twice.                  both low. The second delivery is specified.
+   8   A new scrambling code needs up to 268,045 single steps, so        medium    Shadow table filled by a 512-step jump and       bench run ``config`` (n = 262,141 between
+       frames within 47,615 symbols of the packet were missed, and a               single steps, swapped with the threshold at      frames)
+       table rewritten in place mixed two codes.                                   the first lag after the packet.
+   9   At two cycles per transform the bin maximum lands at cycle 21,    high      SOF to P3 taps one symbol nearer the input and   not built: only ``TRANSFORM_CYCLES`` = 1
+       against the limit of 18.                                                    a second accumulator bank. Only one transform    is implemented, where the RTL assertion
+                                                                                   per cycle is built.                              shows 16 cycles
+   10  The bins unit was costed at 6,000 cells, but 32 squarers, fast    medium    Estimate raised to 8,500 and the total to        cell count per unit at the first synthesis
+       accumulators and a 16-way maximum need 8,000 to 10,000.                     37,500.
+   11  The SRAM blocks met4 over most of its width and has port-0 pins   high      met4 straps stop at the macro halos, and met5    floorplan and grid run, sign-off grid and
+       on met4, so north-south met4 straps short to it.                            crosses the macros and joins their met4 rails.   routing checks
+   12  The clock budget counted the trunk only. From the pin to an       medium    The budget runs from the pin to the worst sink   clock tree run, insertion and skew
+       east channel corner the plan's own rates give 4.15 ns against               with repeaters every millimetre and leaf-level   measured at ss by the project's script
+       3.8 ns.                                                                     gates, 3.4 ns in total.
+   ==  ================================================================  ========  ===============================================  ==========================================
+
+Second review
+-------------
+
+.. table:: Cases of the second review
+
+   ==  ================================================================  ========  ===============================================  ==========================================
+   #   Failing case                                                      Severity  Fix                                              Covered by
+   ==  ================================================================  ========  ===============================================  ==========================================
+   1   A second configuration packet 100 symbols after the first. The    high      The input never stalls on a packet. A packet     bench run ``config`` (second packet within
+       plan refused it until the first was swapped in, but the swap                that completes while another waits is            5,994 symbols), ``report`` (flag)
+       needs 5,894 more symbols queued behind it, so the input hung                discarded and flagged in the next report.
+       for good.                                                                   Packets must be 5,994 symbols apart.
+   2   QPSK 13/45 is PLS code 133, which a 7-bit ``seed_pls`` cannot     high      ``seed_pls`` is 8 bits, and the decoder tries    bench run ``phase`` (code 133 and a
+       carry. Its low bits alias to QPSK 1/4, and a decoder of the                 both values of the eighth bit with the           DVB-S2 code)
+       128 older codewords never finds it.                                         DVB-S2X header code.
+   3   The swap-and-negate product turns every SOF term by 45 degrees,   medium    ``seed_corr`` is the correlation with the true   bench runs ``phase`` and ``offsets`` (seed
+       so a clean frame gave a seed phase of 45 degrees instead of 0.              conjugates, ``C (1 - j)``, and its phase         checked against the model), model check
+                                                                                   applies at the tagged symbol.                    of the seed phase
+   4   A pending lag L and a larger peak at L+127. Whether L left with   high      A candidate closes after lag L+120, so later     bench runs ``peaks`` (L and L+127 both
+       its tag before the comparison depended on ``out_ready``, so the             lags open a new one. The tag and seed are        tagged) and ``stalls``
+       tags changed with back-pressure.                                            frozen before the symbol is offered.
+   5   The processor holds ``rpt_ready`` low for longer than a frame.    medium    Reports never stall the symbols. The newest      bench run ``report``
+       The plan did not say whether a new report is dropped, replaces              waiting report replaces an older one, and the
+       the waiting one or stalls the input.                                        next word that crosses has ``report_lost``.
+   6   A ``clk_sym`` reset 10 ns after the request rose clears the       medium    A report in flight at a ``clk_sym`` reset is     bench run ``reset_sym`` (reset before and
+       request before the report clock samples it, so the promised                 specified to arrive whole or not at all.         after the request is sampled)
+       report never arrives.
+   ==  ================================================================  ========  ===============================================  ==========================================
