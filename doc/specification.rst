@@ -131,7 +131,7 @@ between them. With ``m = 4 m1 + m2`` and ``b = b1 + 4 b2`` (all of m1, m2, b1
 and b2 from 0 to 3), and ``(-j)^n`` meaning a swap and negation:
 
 1. ``Y(m2, b1) = sum over m1 of x(4 m1 + m2) (-j)^(m1 b1)``, 13 bits signed.
-2. ``Z(m2, b1) = Y(m2, b1) W^e`` with ``e = m2 b1``.
+2. ``Z(m2, b1) = Y(m2, b1) W^e`` with ``e = m2 b1``, 13 bits signed.
 3. ``X(b1 + 4 b2) = sum over m2 of Z(m2, b1) (-j)^(m2 b2)``, 15 bits signed.
 
 For ``e = 0`` the twiddle passes ``Y`` unchanged, and for ``e = 4`` it is
@@ -169,8 +169,19 @@ cycle per symbol, with ``b`` from 8 to 15 read as ``b - 16``.
 
 The widths were chosen with the model. A clean frame with symbols at 64
 per component and no offset gives a pilot bin of 2,304 per component before
-rounding and a metric near 23,000, while random data gives about 140 a
-window and bin.
+rounding, a window magnitude of 5,184 (2,704 for the SOF) and a metric of
+23,440. Random data gives about 144 a pilot window and bin, and the largest
+metric of random QPSK data over a million lags was 3,586. No width
+overflows, even with every input at -128: the largest values are 5,611 for
+``X``, 20,592 for ``M`` and 93,008 for the metric.
+
+The metric of a clean frame falls between bins and towards the ends of the
+range. It is 7,013 at 1/64 from a bin centre, about 11,700 at plus and minus
+0.25, and lowest (4,351) near plus and minus 0.234. The reset threshold of
+5,000 therefore leaves two narrow holes, near plus and minus 0.234 cycle per
+symbol, where a clean frame is missed. A threshold of 4,000 closes them at
+the cost of false tags on random data, so the control processor can choose
+(see `Open items`_).
 
 Peak search
 ~~~~~~~~~~~
@@ -216,7 +227,7 @@ Coarse pass. SOF symbols are removed with their rotations and derotated at
 ``B``, from -8 to 8.
 
 Residual frequency. ``D = C2 conj(C1)`` is formed in full precision, and
-``x0 = DI >>> 8`` and ``y0 = DQ >>> 8``. A 14-step CORDIC in vectoring mode
+``x0 = DI >>> 8`` and ``y0 = DQ >>> 8`` (16 bits signed). A 14-step CORDIC in vectoring mode
 finds its angle ``z`` in units of 1/65536 turn:
 
 1. If ``x0 < 0``, start from ``(-x0, -y0)`` with ``z = -32768``. Otherwise
@@ -224,7 +235,7 @@ finds its angle ``z`` in units of 1/65536 turn:
 2. For ``i`` from 0 to 13: if ``y >= 0``, then ``x += y >>> i``,
    ``y -= x >>> i`` and ``z += ATAN(i)``. Otherwise ``x -= y >>> i``,
    ``y += x >>> i`` and ``z -= ATAN(i)``. Both updates use the old ``x`` and
-   ``y``, and ``z`` wraps at 16 bits.
+   ``y``, which fit 17 bits, and ``z`` wraps as a signed 16-bit value.
 3. ``ATAN`` is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3
    and 1.
 
@@ -261,7 +272,8 @@ in the order (0,0), (0,1), (1,0), (1,1):
    ``i`` from 0 to 31. If ``p7 = 1``, ``w(i)`` is negated where bit
    ``31 - i`` of ``G7`` is 1.
 2. A 32-point fast Hadamard transform gives
-   ``T(a) = sum of w(i) (-1)^popcount(a AND i)``.
+   ``T(a) = sum of w(i) (-1)^popcount(a AND i)``. Its inputs fit 12 bits
+   signed and its outputs 17.
 
 The decoded code is the first strict maximum of ``|T(a)|`` over the four
 hypotheses in order and ``a`` from 0 to 31. Then ``p6`` to ``p2`` are bits
@@ -283,7 +295,7 @@ waiting for its swap is accepted and discarded, and the next report flags it.
 Packets must therefore be at least 5,994 symbols apart. The input never
 stalls on a packet.
 
-After a reset of ``clk_sym`` the code index is 0 and the threshold is 6,000.
+After a reset of ``clk_sym`` the code index is 0 and the threshold is 5,000.
 
 Pipeline
 --------
@@ -357,7 +369,9 @@ Each segment writes one word every two symbols and reads one word every two
 symbols at its tap. Segment D also reads the output tap and serves the header
 decoder. The line's own accesses take fixed cycles of the lag, and the decoder
 uses the cycles that the line leaves free, at least seven of every ten at
-full rate, so its 46 reads never delay the line. A frame that starts on an
+full rate, so its reads never delay the line. The coarse pass reads the
+SOF words (twice for bin -8) and the fine pass all 45 or 46 words, 58 to 74
+reads in all. A frame that starts on an
 odd symbol spans 46 words, and the unused half words are dropped.
 
 Clocks, resets and modes
@@ -446,6 +460,13 @@ Budgets
 Open items
 ----------
 
+* The reset threshold of 5,000 misses clean frames in two narrow holes
+  near plus and minus 0.234 cycle per symbol (metric down to 4,351), where
+  the frequency falls between bins and the pair sums lose most. Closing
+  them needs a finer transform or a second grid of bins, not a threshold.
+* At 6 dB Es/N0 the PLS code is wrong in about 1.8% of frames, because the
+  residual frequency comes from the two SOF halves alone (model, 3,600
+  frames, ``python3 model/check_model.py --figures``).
 * ``TRANSFORM_CYCLES = 2`` is not built. The first synthesis decides whether
   it is needed to come nearer 36,000 cells.
 * The DVB-S2X header code above follows our reading of the standard's PL

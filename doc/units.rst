@@ -109,6 +109,11 @@ Line
    ``decoder_data``      out  32          the word
    ====================  ===  ==========  ==================================================
 
+``decoder_grant`` is combinational from ``decoder_request``, so the
+decoder holds its request and address until the grant and never derives
+the request from the grant. ``decoder_data`` is valid only in the
+``decoder_valid`` cycle.
+
 Windows are flat buses with element ``k`` of a window (frame symbol order) at
 bits ``16 k + 15`` to ``16 k``. They change only in cycle 1 and are visible
 from cycle 2. The line prefetches each tap word in the previous lag, so every
