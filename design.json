@@ -16,24 +16,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_sym", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "clk_rpt", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_sym",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "clk_rpt",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_sym_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_rpt_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_sym_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_rpt_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fsync_tb",
-    "files": ["tb/fsync_tb.sv"],
+    "files": [
+      "tb/fsync_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=offsets",
+      "+test=phase",
+      "+test=peaks",
+      "+test=config",
+      "+test=stalls",
+      "+test=reset_sym",
+      "+test=reset_rpt",
+      "+test=report",
+      "+test=startup"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fsync_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/fsync.sdc"]},
-  "goal": {"figure": "bench_cycles_per_lag", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/fsync.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_lag",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
