@@ -1,0 +1,232 @@
+// Bin magnitudes, their sum over the five windows of a lag, and the peak search. Each
+// transform output is squared in two cycles, the magnitudes are accumulated per bin from
+// the SOF to P4, and the largest sum is found in two cycles with the lowest bin winning a
+// tie. The peak search then keeps one open candidate, which a strictly larger metric
+// replaces and which closes once 120 lags have followed it. The candidate outputs are
+// registered at the end of cycle 17 of the lag. We need no valid flag, because the five
+// windows of a lag always arrive in consecutive cycles. transform_valid is only checked.
+module fsync_bins (
+    input  logic         clock,
+    input  logic         rst_n,
+    input  logic [479:0] transform_outputs,
+    input  logic         transform_valid,
+    input  logic         transform_first,
+    input  logic         transform_last,
+    input  logic         lag_start,
+    input  logic [15:0]  lag_seq,
+    input  logic         lag_enable,
+    input  logic [19:0]  threshold,
+    output logic         cand_open,
+    output logic         cand_close,
+    output logic [15:0]  cand_lag,
+    output logic [3:0]   cand_bin,
+    output logic [19:0]  cand_metric
+);
+
+    // Squares of X >>> 3 without bits 1 and 0. Bit 1 of a square is always zero, and bit 0
+    // of two squares cannot carry past it into the magnitude.
+    // verilator lint_off UNUSEDSIGNAL
+    function automatic logic [19:0] square(input logic [11:0] value);
+        logic [21:0] full;
+        full = 22'(signed'(value) * signed'(value));
+        return full[21:2];
+    endfunction
+    // verilator lint_on UNUSEDSIGNAL
+
+    logic [19:0] square_i [16];
+    logic [19:0] square_q [16];
+
+    always_ff @(posedge clock) begin
+        for (int b = 0; b < 16; b++) begin
+            square_i[b] <= square(transform_outputs[30*b+18 +: 12]);
+            square_q[b] <= square(transform_outputs[30*b+3 +: 12]);
+        end
+    end
+
+    // Magnitudes
+    logic [16:0] magnitude [16];
+
+    always_ff @(posedge clock) begin
+        for (int b = 0; b < 16; b++) begin
+            magnitude[b] <= 17'((21'(square_i[b]) + 21'(square_q[b])) >> 3);
+        end
+    end
+
+    // Accumulators, restarted by the SOF
+    logic [19:0] accumulator [16];
+    logic        first_magnitude;
+
+    always_ff @(posedge clock) begin
+        for (int b = 0; b < 16; b++) begin
+            accumulator[b] <= (first_magnitude ? 20'd0 : accumulator[b]) + 20'(magnitude[b]);
+        end
+    end
+
+    // Bin maximum, first cycle: the best of each group of four. A later bin must be
+    // strictly larger to win, which gives a tie to the lowest bin.
+    logic [19:0] group_metric [4];
+    logic [1:0]  group_bin [4];
+
+    always_ff @(posedge clock) begin
+        for (int g = 0; g < 4; g++) begin
+            logic [19:0] low;
+            logic [19:0] high;
+            logic        low_bin;
+            logic        high_bin;
+            low_bin = accumulator[4*g+1] > accumulator[4*g];
+            low = low_bin ? accumulator[4*g+1] : accumulator[4*g];
+            high_bin = accumulator[4*g+3] > accumulator[4*g+2];
+            high = high_bin ? accumulator[4*g+3] : accumulator[4*g+2];
+            if (high > low) begin
+                group_metric[g] <= high;
+                group_bin[g] <= {1'b1, high_bin};
+            end else begin
+                group_metric[g] <= low;
+                group_bin[g] <= {1'b0, low_bin};
+            end
+        end
+    end
+
+    // Bin maximum, second cycle: the best group
+    logic [19:0] metric;
+    logic [3:0]  metric_bin;
+
+    always_ff @(posedge clock) begin
+        logic [19:0] low;
+        logic [19:0] high;
+        logic [2:0]  low_bin;
+        logic [2:0]  high_bin;
+        if (group_metric[1] > group_metric[0]) begin
+            low = group_metric[1];
+            low_bin = {1'b1, group_bin[1]};
+        end else begin
+            low = group_metric[0];
+            low_bin = {1'b0, group_bin[0]};
+        end
+        if (group_metric[3] > group_metric[2]) begin
+            high = group_metric[3];
+            high_bin = {1'b1, group_bin[3]};
+        end else begin
+            high = group_metric[2];
+            high_bin = {1'b0, group_bin[2]};
+        end
+        if (high > low) begin
+            metric <= high;
+            metric_bin <= {1'b1, high_bin};
+        end else begin
+            metric <= low;
+            metric_bin <= {1'b0, low_bin};
+        end
+    end
+
+    // Flags from the transform output to the metric register
+    logic first_squared;
+    logic last_squared;
+    logic last_magnitude;
+    logic last_accumulated;
+    logic metric_load;
+    logic metric_ready;
+
+    always_ff @(posedge clock or negedge rst_n) begin
+        if (!rst_n) begin
+            first_squared <= 1'b0;
+            first_magnitude <= 1'b0;
+            last_squared <= 1'b0;
+            last_magnitude <= 1'b0;
+            last_accumulated <= 1'b0;
+            metric_load <= 1'b0;
+            metric_ready <= 1'b0;
+        end else begin
+            first_squared <= transform_first;
+            first_magnitude <= first_squared;
+            last_squared <= transform_last;
+            last_magnitude <= last_squared;
+            last_accumulated <= last_magnitude;
+            metric_load <= last_accumulated;
+            metric_ready <= metric_load;
+        end
+    end
+
+    // Lag fields are sampled in cycle 2 and moved on in cycles 7 and 12, because three lags
+    // can be in flight at full rate.
+    logic [4:0] start_delay;
+
+    always_ff @(posedge clock or negedge rst_n) begin
+        if (!rst_n) begin
+            start_delay <= '0;
+        end else begin
+            start_delay <= {start_delay[3:0], lag_start};
+        end
+    end
+
+    logic [36:0] lag_sampled;
+    logic [36:0] lag_middle;
+    logic [36:0] lag_decided;
+
+    always_ff @(posedge clock) begin
+        if (lag_start) begin
+            lag_sampled <= {lag_enable, lag_seq, threshold};
+        end
+        if (start_delay[4]) begin
+            lag_middle <= lag_sampled;
+        end
+        if (transform_last) begin
+            lag_decided <= lag_middle;
+        end
+    end
+
+    // Peak search
+    logic        decided_enable;
+    logic [15:0] decided_seq;
+    logic [19:0] decided_threshold;
+    logic        take;
+    logic        larger;
+    logic        open;
+    logic [6:0]  count;
+    logic        start_candidate;
+    logic        finish_candidate;
+
+    assign {decided_enable, decided_seq, decided_threshold} = lag_decided;
+    assign take = metric_ready && decided_enable;
+    assign larger = metric > cand_metric;
+    assign start_candidate = take && (open ? larger : metric >= decided_threshold);
+    assign finish_candidate = take && open && !larger && count == 7'd119;
+
+    always_ff @(posedge clock or negedge rst_n) begin
+        if (!rst_n) begin
+            open <= 1'b0;
+            count <= '0;
+            cand_open <= 1'b0;
+            cand_close <= 1'b0;
+        end else begin
+            cand_open <= start_candidate;
+            cand_close <= finish_candidate;
+            if (start_candidate) begin
+                open <= 1'b1;
+                count <= '0;
+            end else if (finish_candidate) begin
+                open <= 1'b0;
+            end else if (take && open) begin
+                count <= count + 7'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (start_candidate) begin
+            cand_lag <= decided_seq;
+            cand_bin <= metric_bin;
+            cand_metric <= metric;
+        end
+    end
+
+    // Transform flags
+    window_flags: assert property (@(posedge clock) (transform_first || transform_last) |-> transform_valid);
+
+    // Metric in cycle 16. A reset drops the lags in flight, and we check from the metric
+    // back to its lag_start.
+    // verilator lint_off TICKCOUNT
+    metric_latency: assert property (@(posedge clock) metric_load |-> $past(lag_start, 14));
+    // verilator lint_on TICKCOUNT
+
+endmodule
