@@ -1,0 +1,96 @@
+# Tool commands, technology set-up, synthesis and equivalence, included from the repository's root
+
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# A layout script runs as: $(ROUTER_RUN) script.tcl
+ROUTER_RUN := $(ROUTER) -exit
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SHA256 := sha256sum
+
+TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESET_PORTS := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join([d["reset"]["port"]] + [r["port"] for r in d.get("more_resets", [])]))')
+CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+
+# Technology set-up
+KIT_DIR := build/kit
+KIT_TCL := flow/kit.tcl
+KIT_VALUES := $(KIT_DIR)/kit_values.tcl
+export KIT_DIR KIT_TCL
+
+-include $(KIT_DIR)/kit.mk
+
+# Synthesis
+SDC_FILE := constraints/fsync.sdc
+SYN_DIR := build/syn
+SYNTH_NETLIST := $(SYN_DIR)/$(TOP).v
+SYNTH_STAGES := $(SYN_DIR)/stages
+SYNTH_THREADS := 4
+SYNTH_UNITS := fsync_cfg fsync_line fsync_corr fsync_fft16 fsync_bins fsync_hdr fsync_report
+
+# Equivalence
+EQUIV_DIR := build/eq
+EQUIV_THREADS := 4
+EQUIV_BUDGET := 1800
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_NAME ?= synth
+EQUIV_HOLD ?= scan_en=0
+EQUIV_REMOVE ?=
+EQUIV_IGNORE ?= sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 \
+  sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+.PHONY: kit synth eqcheck syn-early FORCE
+
+# A stamp holds the sums of a step's inputs and changes only when their content does, so make reruns a
+# step on an edit and not on a touch.
+define stamp
+	@mkdir -p $(@D)
+	@{ $(SHA256) $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+kit: $(KIT_VALUES)
+
+$(KIT_DIR)/inputs.sha256: FORCE
+	$(call stamp,scripts/kit_setup.py,$(PDK_ROOT))
+
+$(KIT_VALUES) $(KIT_DIR)/kit.mk &: $(KIT_DIR)/inputs.sha256
+	$(PYTHON) scripts/kit_setup.py --out $(KIT_DIR)
+
+synth: $(SYNTH_NETLIST) $(SYN_DIR)/units.txt
+
+SYNTH_SETTINGS := $(TOP) $(SYNTH_UNITS) $(RESET_PORTS) $(SYNTH_THREADS)
+$(SYN_DIR)/inputs.sha256: $(KIT_VALUES) FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(KIT_VALUES) $(KIT_SRAM_LIB),$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(SYN_DIR)/inputs.sha256
+	rm -rf $(SYN_DIR)/out
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYN_DIR)/out SYNTH_RTL="$(RTL_FILES)" SYNTH_UNITS="$(SYNTH_UNITS)" \
+	  SYNTH_RESETS="$(RESET_PORTS)" SYNTH_SDC=$(SDC_FILE) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  $(SYNTHESIS) tools/synth.tcl > $(SYN_DIR)/synth.log 2>&1 || { tail -30 $(SYN_DIR)/synth.log; exit 1; }
+	grep -E '^(Warning|ERROR|Note: \[FLOW-04[0-6]\])' $(SYN_DIR)/synth.log || true
+	rm -rf $(SYNTH_STAGES)
+	mv $(SYN_DIR)/out/stages $(SYNTH_STAGES)
+	mv $(SYN_DIR)/out/$(TOP).v $@
+
+$(SYN_DIR)/units.txt: $(SYNTH_NETLIST) tools/unit_cells.py
+	$(PYTHON) tools/unit_cells.py --flat $< --hierarchy $(SYN_DIR)/out/$(TOP)_units.v --top $(TOP) \
+	  --lib $(KIT_SLOW_LIB) --lib $(KIT_SRAM_LIB) > $@
+	cat $@
+
+# Constraints against the synthesized netlist, before any layout
+syn-early: $(SYNTH_NETLIST)
+	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out build/signoff/syn-early
+
+# Equivalence of a netlist with the RTL. For a netlist with scan, give EQUIV_REMOVE=scan_out.
+eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) $(PYTHON) tools/equiv.py --netlist $(EQUIV_NETLIST) --name $(EQUIV_NAME) --out $(EQUIV_DIR) \
+	  --top $(TOP) --rtl $(RTL_FILES) --lib $(KIT_SLOW_LIB) --lib $(KIT_SRAM_LIB) --stages $(SYNTH_STAGES) \
+	  $(addprefix --clock ,$(CLOCK_PORTS)) $(addprefix --hold ,$(EQUIV_HOLD)) \
+	  $(addprefix --remove-port ,$(EQUIV_REMOVE)) $(addprefix --ignore-cell ,$(EQUIV_IGNORE)) \
+	  --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
