@@ -1,0 +1,109 @@
+# sky130hd technology, from the run-time views and values of scripts/kit_setup.py
+
+source $::env(KIT_DIR)/kit_values.tcl
+
+# Corners
+# Each corner pairs the cells' Liberty with the wire values of one extraction corner. The SRAM has a
+# typical view only, so every corner takes that one. KIT_CORNERS names the corners of a session, ss alone
+# by default; with several, the script defines a scene for each, named after its corner (ss_func), with
+# the files of kit_liberty(CORNER), and then calls kit_design_settings.
+set kit_corner_views {
+  ss {slow max}
+  tt {typical nom}
+  ff {fast min}
+}
+set kit_corners {ss}
+if {[info exists ::env(KIT_CORNERS)]} {
+  set kit_corners $::env(KIT_CORNERS)
+}
+
+# Liberty
+set kit_read {}
+foreach corner $kit_corners {
+  set library [lindex [dict get $kit_corner_views $corner] 0]
+  set kit_liberty($corner) [list [set kit_${library}_lib] $kit_sram_lib]
+  foreach file $kit_liberty($corner) {
+    if {$file ni $kit_read} {
+      read_liberty $file
+      lappend kit_read $file
+    }
+  }
+}
+
+# Physical views, unless a database has brought them
+if {[[ord::get_db] getTech] eq "NULL"} {
+  read_lef $kit_tech_lef
+  read_lef $kit_cell_lef
+  read_lef $kit_sram_lef
+}
+
+# Wire values of one extraction corner, for all scenes or for one
+proc kit_wire_values {rc args} {
+  foreach layer {met1 met2 met3 met4 met5} {
+    lassign $::kit_layer_rc($rc,$layer) resistance capacitance
+    set_layer_rc {*}$args -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  foreach via {mcon via via2 via3 via4} {
+    set_layer_rc {*}$args -via $via -resistance $::kit_via_r($rc,$via)
+  }
+  set_wire_rc {*}$args -signal -layers {met2 met3}
+  set_wire_rc {*}$args -clock -layers {met3 met4}
+}
+
+# Cells and wires of the linked design
+# OpenROAD takes these only once a design is linked. This file calls kit_design_settings itself when it
+# is sourced after read_db. A script that links its netlist after this file calls it after link_design.
+proc kit_design_settings {} {
+  # Banned cells
+  set_dont_use $::kit_dont_use
+
+  # Delay cells serve hold repair alone, through kit_repair_hold
+  set_dont_use $::kit_hold_cells
+
+  # Wire values for estimates before extraction
+  if {[llength $::kit_corners] == 1} {
+    kit_wire_values [lindex [dict get $::kit_corner_views $::kit_corners] 1]
+    return
+  }
+  foreach scene [sta::scenes] {
+    if {[string match {_*_p_Scene} $scene]} {
+      set scene [get_name $scene]
+    }
+    if {$scene eq "default"} {
+      continue
+    }
+    set corner [lindex [split $scene _] 0]
+    if {$corner ni $::kit_corners} {
+      error "kit: scene $scene is named after no corner of $::kit_corners"
+    }
+    kit_wire_values [lindex [dict get $::kit_corner_views $corner] 1] -corner $scene
+  }
+}
+set kit_chip [[ord::get_db] getChip]
+if {$kit_chip ne "NULL" && [$kit_chip getBlock] ne "NULL"} {
+  kit_design_settings
+}
+
+# Clock nets
+# Clock nets carry only kit_clock_cells: the tree is built from kit_clock_buffers with this root.
+set kit_clock_root sky130_fd_sc_hd__clkbuf_16
+
+# Setup margins by stage, in ns
+# Each stage repairs to this slack, to cover what the later stages take from it: the clock tree's skew
+# after placement, detours after the tree, and the move from estimated to extracted wires after global
+# routing. These are first estimates, to be replaced by the shifts measured on the first routed run.
+array set kit_setup_margin {
+  place 0.30
+  cts 0.20
+  global_route 0.10
+  detailed_route 0.0
+}
+
+# Hold repair with delay cells alone
+proc kit_repair_hold {args} {
+  set_dont_use $::kit_buffers
+  unset_dont_use $::kit_hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $::kit_hold_cells
+  unset_dont_use $::kit_buffers
+}
