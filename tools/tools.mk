@@ -94,3 +94,7 @@ eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  $(addprefix --clock ,$(CLOCK_PORTS)) $(addprefix --hold ,$(EQUIV_HOLD)) \
 	  $(addprefix --remove-port ,$(EQUIV_REMOVE)) $(addprefix --ignore-cell ,$(EQUIV_IGNORE)) \
 	  --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
+
+# Tool-neutral name for the equivalence step, for the Makefile and CI
+.PHONY: equiv
+equiv: eqcheck
