@@ -3,6 +3,7 @@
 include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
+include ci.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:

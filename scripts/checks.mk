@@ -1,0 +1,60 @@
+# Layout and simulation checks that sign-off does not make. Included by the top Makefile.
+
+CHECK_DIR := build/own-checks
+CHECK_THREADS := 4
+CHECK_STAGES := final route cts place
+CHECK_DB ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(LAYOUT_DIR)/$(stage).odb)))
+CHECK_NETLIST ?= $(CHECK_DB:.odb=.v)
+CHECK_STITCH_LOG ?= $(LAYOUT_DIR)/logs/gplace.log
+CHECK_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+CHECK_SPEF ?=
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+CHECK_TIMEOUT := timeout 1800
+
+export CHECK_THREADS CHECK_RULES CHECK_SPEF
+
+# $(call layout_check,NAME,SCRIPT)
+define layout_check
+	@mkdir -p $(CHECK_DIR)/$(1)
+	@rm -f $(CHECK_DIR)/$(1)/$(1).txt
+	CHECK_DB=$(CHECK_DB) CHECK_OUT=$(CHECK_DIR)/$(1) KIT_CORNERS=ss $(CHECK_TIMEOUT) $(ROUTER_RUN) $(2) \
+	  > $(CHECK_DIR)/$(1)/$(1).log 2>&1 || \
+	  { grep -E '^(check|$(1)):' $(CHECK_DIR)/$(1)/$(1).log || tail -5 $(CHECK_DIR)/$(1)/$(1).log; exit 1; }
+	@grep -E '^$(1):' $(CHECK_DIR)/$(1)/$(1).log
+endef
+
+.PHONY: check-clock check-estimate check-estimate-fit check-margins scan-shift four-state own-checks
+
+check-clock: $(KIT_VALUES)
+	$(call layout_check,clock,scripts/check_clock.tcl)
+
+check-estimate: $(KIT_VALUES)
+	$(call layout_check,estimate,scripts/check_estimate.tcl)
+	$(PYTHON) scripts/check_estimate.py --out $(CHECK_DIR)/estimate
+
+# Per-layer values fitted to the extraction of the last check-estimate
+check-estimate-fit:
+	$(PYTHON) scripts/check_estimate.py --out $(CHECK_DIR)/estimate --fit --values $(KIT_VALUES) \
+	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
+
+check-margins:
+	$(PYTHON) scripts/check_margins.py --kit $(KIT_TCL) --reports $(REPORTS) --signoff $(SIGNOFF_REPORT) \
+	  --results $(CHECK_DIR)/margins/margins.txt
+
+scan-shift:
+	tools/scan_shift.sh $(CHECK_NETLIST) $(CHECK_STITCH_LOG) $(CHECK_DIR)/scan
+
+four-state:
+	tools/four_state.sh $(CHECK_DIR)/four-state
+
+# Every check on the newest database, then the summary against signoff/pending
+OWN_CHECKS := check-clock check-estimate check-margins scan-shift four-state
+OWN_RESULTS := clock=$(CHECK_DIR)/clock/clock.txt estimate=$(CHECK_DIR)/estimate/estimate.txt \
+  margins=$(CHECK_DIR)/margins/margins.txt scan_shift=$(CHECK_DIR)/scan/scan.txt \
+  four_state=$(CHECK_DIR)/four-state/four_state.txt
+
+own-checks:
+	@rm -f $(foreach result,$(OWN_RESULTS),$(lastword $(subst =, ,$(result))))
+	@for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || true; done
+	$(PYTHON) scripts/own_checks.py $(addprefix --check ,$(OWN_RESULTS)) --database "$(CHECK_DB)" \
+	  --summary $(CHECK_DIR)/summary.txt
