@@ -33,16 +33,16 @@ Port timing
 
 Port budgets count from the mean clock arrival at the block's registers.
 
-.. table:: Budgets in func
+.. table:: Budgets
 
-   ====================  =========================  =================
-   Ports                 Clock                      Input and output
-   ====================  =========================  =================
-   ``in_*``              clk_sym                    5.0 ns
-   ``out_*``, ``seed_*`` clk_sym                    5.6 ns
-   ``rpt_*``             clk_rpt                    9.0 ns
-   ``scan_*``            clk_sym, clk_rpt           10.0 ns (both modes)
-   ====================  =========================  =================
+   ======================  ================  ====================
+   Ports                   Clock             Input and output
+   ======================  ================  ====================
+   ``in_*``                clk_sym           5.0 ns
+   ``out_*``, ``seed_*``   clk_sym           5.6 ns
+   ``rpt_*``               clk_rpt           9.0 ns
+   ``scan_*``              clk_sym, clk_rpt  10.0 ns (both modes)
+   ======================  ================  ====================
 
 Every port has a buffer inside the block and is timed with a 20 fF load.
 The SDC of both modes is ``constraints/fsync.sdc``.
