@@ -89,15 +89,15 @@ if {$kit_chip ne "NULL" && [$kit_chip getBlock] ne "NULL"} {
 set kit_clock_root sky130_fd_sc_hd__clkbuf_16
 
 # Setup margins by stage, in ns
-# Each stage repairs to this slack, to cover what the later stages take from it: the clock tree's skew
+# Each stage repairs to this slack, to cover what the next stage takes from it: the clock tree's skew
 # after placement, detours after the tree, and the move from estimated to extracted wires after global
-# routing. These are first estimates, to be replaced by the shifts measured on the first routed run.
-array set kit_setup_margin {
-  place 0.30
-  cts 0.20
-  global_route 0.10
-  detailed_route 0.0
-}
+# routing. These are first estimates. Beside each is the fall of the worst func slack that
+# make check-margins measured on the first routed run (make route), from the stage's last report to
+# the next stage's first. The cts_tree report comes before repair_design, so its fall is no skew figure.
+set kit_setup_margin(place) 0.30 ;# place +0.518 to cts_tree -14.107 ns, a fall of 14.625 ns
+set kit_setup_margin(cts) 0.20 ;# cts +0.018 to grt_first -0.711 ns, a fall of 0.729 ns
+set kit_setup_margin(global_route) 0.10 ;# global_route +0.159 to detailed_route +0.118 ns, a fall of 0.041 ns
+set kit_setup_margin(detailed_route) 0.0 ;# no sign-off run on the routed layout yet
 
 # Hold repair with delay cells alone
 proc kit_repair_hold {args} {

@@ -18,6 +18,20 @@ RULE_INDEX = {"li1": 1, "met1": 2, "met2": 3, "met3": 4, "met4": 5, "met5": 6}
 # Extraction corners, each with the technology LEF of the same name
 RC_CORNERS = ["min", "nom", "max"]
 
+# Factors on each layer's resistance and capacitance, fitted to extraction
+# make check-estimate-fit found them on a trial route of the first full placement, extracted at max
+# by the router, over the nets longer than 100 um. On the flow's first route (make route) the estimate
+# after global routing then came to -0.5% of the extracted capacitance of its 7,185 long nets (+3.6%
+# before), 89.2% of them within 15% (83.1% before), and every one of the 200 worst setup paths within
+# 5% of its extracted delay, the worst at +3.0% (197 before, the worst at +5.9%). Against sign-off's
+# own extraction of that layout the same estimate is +4.1%, 76.9% and +4.6%.
+LAYER_FIT = {
+    "met1": (0.979, 1.003),
+    "met2": (1.014, 1.014),
+    "met3": (0.907, 0.885),
+    "met4": (0.891, 1.050),
+}
+
 ANTENNA_GATE_AREA = 0.06
 
 # din0, addr0, addr1, wmask0, csb0, csb1, web0, clk0 and clk1
@@ -215,8 +229,13 @@ def main():
             block = lef_layer(tech_text, layer)
             pitch = lef_value(block, "PITCH", layer)
             width = lef_value(block, "WIDTH", layer)
-            rc[corner][layer] = layer_rc(tables, layer, pitch, width)
-        vias[corner] = via_resistance(tech_text)
+            resistance, capacitance = layer_rc(tables, layer, pitch, width)
+            resistance_factor, capacitance_factor = LAYER_FIT.get(layer, (1.0, 1.0))
+            rc[corner][layer] = (resistance * resistance_factor, capacitance * capacitance_factor)
+
+        # Sign-off extracts every corner with the cut resistances of the nominal
+        # LEF, so the estimates take those at every corner too.
+        vias[corner] = via_resistance(read(tech_lef["nom"]))
 
     # Tcl values
     lines = [
