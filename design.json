@@ -59,7 +59,9 @@
       "+test=reset_sym",
       "+test=reset_rpt",
       "+test=report",
-      "+test=startup"
+      "+test=startup",
+      "+test=search",
+      "+test=rounding"
     ]
   },
   "spec": "doc/specification.rst",

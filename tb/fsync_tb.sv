@@ -249,7 +249,8 @@ module fsync_tb;
     reset_reports = test_name == "reset_rpt";
     steady = !input_gaps && !output_stalls;
     if (!(test_name inside {"workload", "offsets", "phase", "peaks", "config", "stalls",
-                            "reset_sym", "reset_rpt", "report", "startup"})) begin
+                            "reset_sym", "reset_rpt", "report", "startup", "search",
+                            "rounding"})) begin
       fail({"unknown test '", test_name, "'"});
       $finish;
     end else if (!load_case()) begin
@@ -291,6 +292,7 @@ module fsync_tb;
   // Rising edges since each reset pin rose, of which the second releases the domain
   int sym_release_edges = 0;
   int rpt_release_edges = 0;
+  realtime sym_edge_time = 0.0;
 
   always @(posedge clk_sym or negedge rst_sym_n)
     if (!rst_sym_n) sym_release_edges <= 0;
@@ -298,7 +300,9 @@ module fsync_tb;
 
   always @(posedge clk_rpt or negedge rst_rpt_n)
     if (!rst_rpt_n) rpt_release_edges <= 0;
-    else if (rpt_release_edges < 2) rpt_release_edges <= rpt_release_edges + 1;
+    else if (rpt_release_edges < 3) rpt_release_edges <= rpt_release_edges + 1;
+
+  always @(posedge clk_sym) sym_edge_time = $realtime;
 
   // Report domain state
   bit rpt_checking = 1'b0;
@@ -308,6 +312,7 @@ module fsync_tb;
   int rpt_early = 0;
   logic [31:0] last_word = '0;
   bit repeat_allowed = 1'b0;
+  bit repeat_due = 1'b0;
   bit last_taken = 1'b0;
   bit stale_pending = 1'b0;
   int stale_index = 0;
@@ -523,8 +528,9 @@ module fsync_tb;
     if (rpt_checking && case_loaded && !finished) sample_report_domain();
   end
 
+  // rpt_valid is a flop of the report domain, so it stays low on the release edge too
   task automatic sample_report_domain();
-    bit held = !rst_rpt_n || rpt_release_edges < 2;
+    bit held = !rst_rpt_n || rpt_release_edges < 3;
     if ($isunknown(rpt_valid)) fail("rpt_valid unknown after reset");
     if (held) begin
       if (rpt_valid) fail("rpt_valid high in the report reset");
@@ -547,12 +553,17 @@ module fsync_tb;
     end
     if (repeat_allowed && word == last_word) begin
       repeat_allowed = 1'b0;
-      if (last_taken) reports_repeated++;
-      else reports_checked++;
+      repeat_due = 1'b0;
+      reports_repeated++;
+      if (!last_taken) reports_checked++;
       last_taken = 1'b1;
       return;
     end
+    if (repeat_due)
+      fail($sformatf("report word %h came before %h, which must come again after the report reset",
+                     word, last_word));
     repeat_allowed = 1'b0;
+    repeat_due = 1'b0;
 
     index = rpt_last + 1;
     if (hold_reports)
@@ -621,6 +632,7 @@ module fsync_tb;
     rpt_last = rpt_start - 1;
     rpt_early = rpt_last;
     repeat_allowed = 1'b0;
+    repeat_due = 1'b0;
   endfunction
 
   // Input driver
@@ -645,8 +657,8 @@ module fsync_tb;
   // Applies a symbol reset where in.hex asks for one, or after the beat that
   // makes the last tag of reset_sym and reset_rpt. When a tagged beat is due,
   // the reset waits for it and then lands in its report crossing: in turn
-  // before the report domain can have seen the request, and just after
-  // rpt_valid rose (always the latter at the end of reset_rpt).
+  // before the report domain samples the request, and just after rpt_valid
+  // rose (always the latter at the end of reset_rpt).
   task automatic reset_symbol_domain(bit at_end);
     bit tag_due = at_end;
     int waited = 0;
@@ -661,7 +673,10 @@ module fsync_tb;
         waited++;
       end
       if (handshake_resets % 2 == 0 && !reset_reports) begin
-        repeat (3) next_sym_cycle();
+        // The request rises on the edge after the transfer. At the sign-off clocks
+        // clk_rpt rises at least 2 ns after any clk_sym edge, so the reset clears
+        // the request before the report domain samples it.
+        next_sym_cycle();
       end else begin
         waited = 0;
         while (!rpt_valid && waited < 100) begin
@@ -766,10 +781,12 @@ module fsync_tb;
     #(rpt_skew);
   endtask
 
-  // Report domain reset, with the offered word taken as crossed
-  task automatic reset_report_domain(bit offered, bit again);
+  // Report domain reset, with the offered word taken as crossed. A word whose
+  // request must still be high after the reset must come again.
+  task automatic reset_report_domain(bit offered, bit again, bit due);
     if (offered && rpt_valid) take_report(rpt_data, 1'b1);
     repeat_allowed = again;
+    repeat_due = due;
     rst_rpt_n = 1'b0;
     rpt_resets++;
     rpt_ready = 1'b1;
@@ -794,26 +811,39 @@ module fsync_tb;
       // transfer, and once the handshake is over with the word still offered
       forever begin
         int kind;
+        realtime rise;
         kind = rpt_resets % 3;
-        rpt_ready = kind == 1;
-        do begin
-          @(posedge clk_rpt);
-          #0.5;
-        end while (!rpt_valid);
+        if (kind == 0) begin
+          // Reset 0.1 ns after rpt_valid rises. The acknowledge rose on the same
+          // edge, and unless clk_sym sampled it in between, the request is still
+          // high after the reset and the word must be delivered again.
+          rpt_ready = 1'b1;
+          while (rpt_valid) next_rpt_cycle();
+          rpt_ready = 1'b0;
+          @(posedge rpt_valid);
+          rise = $realtime;
+          #0.1;
+        end else begin
+          rpt_ready = kind == 1;
+          do begin
+            @(posedge clk_rpt);
+            #0.5;
+          end while (!rpt_valid);
+        end
         if (rpt_count == 0 || rpt_data[29:0] == rpt_records[rpt_count - 1][29:0]) begin
           rpt_ready = 1'b1;
           repeat (40) next_rpt_cycle();
           continue;
         end
         case (kind)
-          0: reset_report_domain(1'b1, 1'b1);
+          0: reset_report_domain(1'b1, 1'b1, sym_edge_time < rise);
           1: begin
             next_rpt_cycle();
-            reset_report_domain(1'b0, 1'b1);
+            reset_report_domain(1'b0, 1'b1, 1'b0);
           end
           default: begin
             repeat (16) next_rpt_cycle();
-            reset_report_domain(1'b1, 1'b0);
+            reset_report_domain(1'b1, 1'b0, 1'b0);
           end
         endcase
         repeat (40) next_rpt_cycle();
@@ -847,6 +877,10 @@ module fsync_tb;
     repeat (500) @(posedge clk_sym);
     if (hold_reports && reports_lost == 0) fail("no report was replaced while rpt_ready was low");
     if (reset_reports && rpt_resets == 0) fail("no report reset was applied");
+    if (reset_reports && reports_repeated == 0)
+      fail("no report was delivered again after a report reset");
+    if (repeat_due) fail($sformatf("report word %h offered at a report reset never came again",
+                                   last_word));
     if (!input_gaps && first_cycle_accepts != sym_resets + 1)
       fail($sformatf("%0d of %0d beats offered in the first cycle after a reset were taken",
                      first_cycle_accepts, sym_resets + 1));
