@@ -49,3 +49,43 @@ MIN_ROUTING_LAYER = met1
 MAX_ROUTING_LAYER = met4
 MACRO_ORIENTATIONS = R0 MX
 REPORT_PATHS = 5
+
+# Timing from the clock tree on: setup at ss, hold at ff
+SETUP_CORNER = ss
+HOLD_CORNER = ff
+HOLD_MARGIN = 0.1
+
+# clock tree
+# The clk_sym trunk runs from its pin to the channel's centre with a repeater
+# about every millimetre, on double-width met3 and met4.
+CTS_TRUNK_CLOCK = clk_sym
+CTS_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+CTS_TRUNK_SPACING = 1000
+CTS_TRUNK_LAYERS = met3:met4
+CTS_PORT_CLOCKS = clk_rpt
+CTS_MAX_SKEW = 0.3
+CTS_GATE_SINKS = 8
+CTS_GATE_SPAN = 80
+
+# route
+CLOCK_ROUTING_LAYERS = met3-met4
+GRT_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
+ANTENNA_MARGIN = 30
+DROUTE_END_ITER = 64
+FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.%s.calibre
+
+# eco
+# A round reads the antenna reports of every sign-off run collected so far,
+# and the parasitics of the latest, under build/fsync/eco (make eco-round).
+ECO_SPEF_ss = ss_100C_1v60.spef
+ECO_SPEF_ff = ff_n40C_1v95.spef
+ECO_PIN_BUFFER = sky130_fd_sc_hd__buf_4
+
+# gds
+# KLayout's Python, and the technology file with the DEF layer map of the
+# sky130hd platform
+PYTHON_EXE ?= /opt/eda/bin/python3
+FLOW_HOME ?= /opt/orfs/flow
+GDS_TECH = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt

@@ -7,7 +7,8 @@ lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [files]
 synth = "build/syn/fsync.v"
-def = "build/fsync/place.def"
+def = "build/fsync/final.def"
+gds = "build/fsync/final.gds"
 
 # Modes
 [[mode]]
