@@ -1,6 +1,9 @@
 include = "signoff/fsync.limits.toml"
 design = "design.json"
 
+# The block has eight SRAMs and 68,000 cells, and its DRC alone takes about an hour
+patience = 3
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
