@@ -49,7 +49,9 @@ ROUTE_INPUTS := $(LAYOUT_DIR)/grt.odb flow/route.tcl flow/timing.tcl $(KIT_TCL) 
 SIGNOFF_QUICK := build/signoff/route-quick
 SIGNOFF_QUICK_GROUPS := slack,electrical,clocks,routing,antenna,placement,macros,grid
 ECO_DIR := $(LAYOUT_DIR)/eco
-ECO_ANTENNA_REPORT := $(sort $(wildcard $(ECO_DIR)/antenna_*.rpt))
+# The antenna reports of earlier rounds are kept as excerpts in eco/, so that
+# a clean checkout rebuilds the same diodes
+ECO_ANTENNA_REPORT := $(sort $(wildcard eco/antenna_*.txt))
 ECO_PARASITICS := $(if $(wildcard $(ECO_DIR)/parasitics/$(ECO_SPEF_ss)),$(ECO_DIR)/parasitics)
 ECO_INPUTS := $(LAYOUT_DIR)/route.odb flow/eco.tcl flow/timing.tcl $(KIT_TCL) $(KIT_VALUES) $(SDC_FILE) \
   $(ECO_ANTENNA_REPORT) $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/$(ECO_SPEF_ss) $(ECO_PARASITICS)/$(ECO_SPEF_ff))
@@ -152,7 +154,7 @@ signoff-quick: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 eco-round:
 	@mkdir -p $(ECO_DIR)/parasitics
 	round=$$(printf '%02d' $$(( $(words $(ECO_ANTENNA_REPORT)) + 1 ))); \
-	  cp $(SIGNOFF_QUICK)/antenna/antenna.rpt $(ECO_DIR)/antenna_$$round.rpt
+	  $(PYTHON) scripts/antenna_excerpt.py --round $$round $(SIGNOFF_QUICK)/antenna/antenna.rpt > eco/antenna_$$round.txt
 	cp $(SIGNOFF_QUICK)/parasitics/$(ECO_SPEF_ss) $(SIGNOFF_QUICK)/parasitics/$(ECO_SPEF_ff) $(ECO_DIR)/parasitics
 
 check-floorplan: $(CHECK_DEF) $(NETLIST)
