@@ -178,3 +178,10 @@ $(LAYOUT_DIR)/images/%.png: $(LAYOUT_DIR)/%.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEF)" IMAGE_DEF=$< \
 	  IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) openroad -exit -no_init scripts/layout_image.tcl \
 	  > $(LAYOUT_DIR)/logs/image_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/image_$*.log; exit 1; }
+
+# The whole sign-off from a clean checkout: every stage to the GDS, the
+# sign-off command (about an hour) and the project's own checks. Not run in CI.
+.PHONY: signoff
+signoff: final gds
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS)
+	$(MAKE) own-checks
