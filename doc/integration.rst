@@ -67,6 +67,9 @@ is the block's own share, with 5 mW per SRAM assumed.
 Views
 -----
 
-``make`` builds the hand-off views from the routed database: GDS, LEF
-abstract, Liberty at the three corners, netlist, SPEF and SDC. They are
-built files and are not kept in the repository.
+``make final gds`` builds the routed database, its DEF and netlist
+(``build/fsync/final.def``, ``final.v``) and the GDS (``final.gds``), and the
+constraints of both modes are ``constraints/fsync.sdc``. The sign-off run
+writes the extracted SPEF of each corner under ``build/signoff/fsync/``. The
+LEF abstract and the Liberty timing views of the block are not built yet.
+None of these files are kept in the repository.
