@@ -467,8 +467,10 @@ Open items
 * At 6 dB Es/N0 the PLS code is wrong in about 1.8% of frames, because the
   residual frequency comes from the two SOF halves alone (model, 3,600
   frames, ``python3 model/check_model.py --figures``).
-* ``TRANSFORM_CYCLES = 2`` is not built. The first synthesis decides whether
-  it is needed to come nearer 36,000 cells.
+* ``TRANSFORM_CYCLES = 2`` is not built. The first synthesis gave 45,670
+  cells, 27% over the plan, but two cycles per transform would take ten
+  cycles per lag, against the five that the throughput goal allows, so one
+  transform per cycle stays.
 * The DVB-S2X header code above follows our reading of the standard's PL
   signalling clause. The generator word for ``p7`` must be checked against
   the standard's own table before tape-out.
