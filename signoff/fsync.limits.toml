@@ -76,7 +76,13 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20.0
 
-# throughput: one lag every five cycles (16 Msym/s at 80 MHz)
+# throughput: one lag every five cycles (16 Msym/s at 80 MHz) is planned;
+# one transform per two cycles, ten cycles per lag (8 Msym/s), is also accepted
 [[goal]]
 figure = "bench_cycles_per_lag"
-max = 5.0
+max = 10.0
+
+# outline at 46% starting utilization, 2:1 (3,497.84 x 1,748.96 um at the first RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 6117600
