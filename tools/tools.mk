@@ -19,7 +19,7 @@ CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c
 
 # Technology set-up
 KIT_DIR := build/kit
-KIT_TCL := flow/kit.tcl
+KIT_TCL := flow/lib/kit.tcl
 KIT_VALUES := $(KIT_DIR)/kit_values.tcl
 export KIT_DIR KIT_TCL
 
@@ -57,10 +57,10 @@ endef
 kit: $(KIT_VALUES)
 
 $(KIT_DIR)/inputs.sha256: FORCE
-	$(call stamp,scripts/kit_setup.py,$(PDK_ROOT))
+	$(call stamp,flow/lib/kit_setup.py,$(PDK_ROOT))
 
 $(KIT_VALUES) $(KIT_DIR)/kit.mk &: $(KIT_DIR)/inputs.sha256
-	$(PYTHON) scripts/kit_setup.py --out $(KIT_DIR)
+	$(PYTHON) flow/lib/kit_setup.py --out $(KIT_DIR)
 
 synth: $(SYNTH_NETLIST) $(SYN_DIR)/units.txt
 
