@@ -71,7 +71,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/fsync/config.mk",
     "sdc": [
       "constraints/fsync.sdc"
     ]

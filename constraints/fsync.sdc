@@ -84,6 +84,17 @@ output_budget $rpt_clock $report_budget [get_ports {rpt_valid rpt_data*}]
 input_budget $rpt_clock $tester_budget [get_ports {scan_in[8]}]
 output_budget $rpt_clock $tester_budget [get_ports {scan_out[8]}]
 
+# Scan ports in func
+# scan_en is low in func, so scan_in reaches only the scan data pins of the
+# first chain flops, which no register then takes, and scan_out shows only
+# the last flop of each chain, which nobody reads. Their setup checks are
+# therefore dropped in func, and hold stays. make check-scan-ports shows on
+# the netlist that these ports reach nothing else.
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}
+
 # Resets
 if {$mode eq "func"} {
   # Both resets are asserted asynchronously and released through a two-stage synchronizer of their own

@@ -519,7 +519,12 @@ def check_scan(layout, settings, macros, report):
         if len(loads) == 1 and loads[0][1] == "D" and domain.get(loads[0][0]) == domain[comp]:
             first_stages.add(comp)
 
-    expected = ["clk_sym"] * int(settings["SCAN_CHAINS_SYM"]) + ["clk_rpt"] * int(settings["SCAN_CHAINS_RPT"])
+    fields = settings["SCAN_CHAINS"].split()
+    if len(fields) % 2:
+        raise CheckError(f"SCAN_CHAINS is no list of clock and count: {settings['SCAN_CHAINS']}")
+    expected = []
+    for clock, count in zip(fields[0::2], fields[1::2]):
+        expected += [clock] * int(count)
     seen = set()
     problems = []
     summary = []
@@ -564,7 +569,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--netlist", required=True, help="synthesized netlist that sized the floorplan")
-    parser.add_argument("--config", required=True, help="flow settings (flow/config.mk)")
+    parser.add_argument("--config", required=True, help="flow settings (flow/BLOCK/config.mk)")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
     args = parser.parse_args()
 
@@ -576,7 +581,7 @@ def main():
         settings = read_config(args.config)
         needed = ["DIE_ASPECT", "CORE_UTILIZATION", "MACRO_MASTER", "MACRO_HALO", "MACRO_ROW_GAP", "PIN_HOR_LAYER",
                   "PIN_VER_LAYER", "POWER_NET", "GROUND_NET", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
-                  "SCAN_CHAINS_SYM", "SCAN_CHAINS_RPT"]
+                  "SCAN_CHAINS"]
         absent = [name for name in needed if name not in settings]
         if absent:
             raise CheckError(f"settings missing from {args.config}: {', '.join(absent)}")

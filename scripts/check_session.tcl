@@ -25,7 +25,12 @@ set check_out $::env(CHECK_OUT)
 file mkdir $check_out
 
 # Constraints
+# Once the tree is built, the port budgets count from the registers' mean
+# clock arrival, which the constraints measure only when told so.
 set ::env(SDC_MODE) func
+if {[$check_block findInst clk_sym_trunk_0] ne "NULL"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 

@@ -23,10 +23,17 @@ define layout_check
 	@grep -E '^$(1):' $(CHECK_DIR)/$(1)/$(1).log
 endef
 
-.PHONY: check-clock check-estimate check-estimate-fit check-margins scan-shift four-state own-checks
+.PHONY: report-paths check-scan-ports check-clock check-estimate check-estimate-fit check-margins scan-shift four-state own-checks
 
 check-clock: $(KIT_VALUES)
 	$(call layout_check,clock,scripts/check_clock.tcl)
+
+check-scan-ports: $(KIT_VALUES)
+	$(call layout_check,scan_ports,scripts/check_scan_ports.tcl)
+
+# Worst paths of the known risks and the port groups, for the run records
+report-paths: $(KIT_VALUES)
+	$(call layout_check,paths,scripts/report_paths.tcl)
 
 check-estimate: $(KIT_VALUES)
 	$(call layout_check,estimate,scripts/check_estimate.tcl)
@@ -48,8 +55,8 @@ four-state:
 	tools/four_state.sh $(CHECK_DIR)/four-state
 
 # Every check on the newest database, then the summary against signoff/pending
-OWN_CHECKS := check-clock check-estimate check-margins scan-shift four-state
-OWN_RESULTS := clock=$(CHECK_DIR)/clock/clock.txt estimate=$(CHECK_DIR)/estimate/estimate.txt \
+OWN_CHECKS := check-scan-ports check-clock check-estimate check-margins scan-shift four-state
+OWN_RESULTS := scan_ports=$(CHECK_DIR)/scan_ports/scan_ports.txt clock=$(CHECK_DIR)/clock/clock.txt estimate=$(CHECK_DIR)/estimate/estimate.txt \
   margins=$(CHECK_DIR)/margins/margins.txt scan_shift=$(CHECK_DIR)/scan/scan.txt \
   four_state=$(CHECK_DIR)/four-state/four_state.txt
 

@@ -13,7 +13,7 @@ read_constraints_on_tree
 file mkdir $::env(REPORTS)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
-set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
+kit_cell_padding
 
 if {$step eq "global"} {
   # Capacity
@@ -28,6 +28,8 @@ if {$step eq "global"} {
   # Repair on the global routes
   global_route -start_incremental
   repair_design
+  estimate_parasitics -global_routing
+  report_stage grt_design
   repair_timing -setup -setup_margin $::kit_setup_margin(global_route) -skip_pin_swap -skip_gate_cloning
   kit_repair_hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
   detailed_placement

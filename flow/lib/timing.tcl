@@ -70,6 +70,11 @@ proc report_stage {name} {
       -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $::env(REPORTS)/${name}_hold_$mode.rpt
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/${name}_electrical.rpt
+
+  # The worst func endpoints, by which make check-margins follows the same
+  # endpoints from one stage to the next
+  report_checks -scenes ${::setup_corner}_func -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+    -format end -digits 3 > $::env(REPORTS)/${name}_margin_ends.rpt
 }
 
 # Clock insertion delay and skew at the setup corner

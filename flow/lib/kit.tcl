@@ -1,4 +1,4 @@
-# sky130hd technology, from the run-time views and values of scripts/kit_setup.py
+# sky130hd technology, from the run-time views and values of flow/lib/kit_setup.py
 
 source $::env(KIT_DIR)/kit_values.tcl
 
@@ -82,6 +82,16 @@ proc kit_design_settings {} {
 set kit_chip [[ord::get_db] getChip]
 if {$kit_chip ne "NULL" && [$kit_chip getBlock] ne "NULL"} {
   kit_design_settings
+}
+
+# Cell padding
+# The npc of kit_padded_cells steps back from their sides by less than the npc spacing, so beside some
+# neighbours the merged npc has a notch that breaks npc.2. Each gets one site on both sides before every
+# legalisation.
+proc kit_cell_padding {} {
+  foreach cell $::kit_padded_cells {
+    set_placement_padding -masters [get_lib_cells */$cell] -left 1 -right 1
+  }
 }
 
 # Clock nets

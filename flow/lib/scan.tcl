@@ -256,7 +256,10 @@ proc scan_stitch_chains {} {
   # the flops nearest the pins instead, to keep scan_out short in func mode.
   set pin_x 0.0
   set pin_y 0.0
-  set pins [expr {$::env(SCAN_CHAINS_SYM) + $::env(SCAN_CHAINS_RPT)}]
+  set pins 0
+  foreach {clock chains} $::env(SCAN_CHAINS) {
+    incr pins $chains
+  }
   for {set index 0} {$index < $pins} {incr index} {
     set box [[$block findBTerm "scan_out\[$index\]"] getBBox]
     set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2.0 / $pins}]
@@ -265,7 +268,7 @@ proc scan_stitch_chains {} {
   set band [expr {$::env(SCAN_BAND) * [$block getDbUnitsPerMicron]}]
 
   set index 0
-  foreach {clock chains} [list clk_sym $::env(SCAN_CHAINS_SYM) clk_rpt $::env(SCAN_CHAINS_RPT)] {
+  foreach {clock chains} $::env(SCAN_CHAINS) {
     set points {}
     foreach inst [array names domain] {
       if {$domain($inst) eq $clock && ![info exists followed($inst)]} {

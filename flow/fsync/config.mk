@@ -33,8 +33,8 @@ PDN_MET5_PITCH = 27.2
 PDN_MET5_OFFSET = 13.6
 
 # scan
-SCAN_CHAINS_SYM = 8
-SCAN_CHAINS_RPT = 1
+# chains by clock port, in the order of the scan_in bits
+SCAN_CHAINS = clk_sym 8 clk_rpt 1
 SCAN_BAND = 60
 SCAN_EN_FANOUT = 24
 SCAN_EN_BUFFER = sky130_fd_sc_hd__buf_4
@@ -56,12 +56,19 @@ HOLD_CORNER = ff
 HOLD_MARGIN = 0.1
 
 # clock tree
-# The clk_sym trunk runs from its pin to the channel's centre with a repeater
-# about every millimetre, on double-width met3 and met4.
+# The clk_sym trunk runs from its pin to the channel's centre with a clock
+# inverter at most every 900 um, on double-width met3 and met4, and the tree
+# builder starts there. A spine to two or four sub-roots along the channel
+# (CTS_SPINE_LEVELS 1 or 2) made the latest sink 0.4 and 0.9 ns later at
+# placement, so it is not used. Leaf copies of the clock gates drive at most
+# eight registers within 80 um: sixteen within 100 um made the tree 0.4 ns
+# deeper.
 CTS_TRUNK_CLOCK = clk_sym
+CTS_TRUNK_INVERTER = sky130_fd_sc_hd__clkinv_16
 CTS_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
-CTS_TRUNK_SPACING = 1000
+CTS_TRUNK_SPACING = 900
 CTS_TRUNK_LAYERS = met3:met4
+CTS_SPINE_LEVELS = 0
 CTS_PORT_CLOCKS = clk_rpt
 CTS_MAX_SKEW = 0.3
 CTS_GATE_SINKS = 8
@@ -77,10 +84,11 @@ FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fi
 EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.%s.calibre
 
 # eco
-# A round reads the antenna reports of every sign-off run collected so far,
-# and the parasitics of the latest, under build/fsync/eco (make eco-round).
-ECO_SPEF_ss = ss_100C_1v60.spef
-ECO_SPEF_ff = ff_n40C_1v95.spef
+# The ECO repairs every gate pin within 10% of an antenna limit by the
+# router's check, since sign-off read ratios up to 6% higher, and checks the
+# new wires up to three times.
+ECO_ANTENNA_MARGIN = 10
+ECO_ANTENNA_ROUNDS = 3
 ECO_PIN_BUFFER = sky130_fd_sc_hd__buf_4
 
 # gds

@@ -132,7 +132,7 @@ set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:
 place_pins -hor_layers $::env(PIN_HOR_LAYER) -ver_layers $::env(PIN_VER_LAYER)
 
 # Grid
-source $::env(FLOW_DIR)/pdn.tcl
+source $::env(BLOCK_DIR)/pdn.tcl
 
 # Scan cells
 source $::env(FLOW_DIR)/scan.tcl

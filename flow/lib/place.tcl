@@ -170,7 +170,7 @@ if {$step eq "global"} {
   repair_timing -setup -setup_margin $::kit_setup_margin(place) -skip_pin_swap -skip_gate_cloning
 
   # Legalise
-  set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
+  kit_cell_padding
   detailed_placement
   optimize_mirroring
   check_placement -verbose
@@ -185,6 +185,8 @@ if {$step eq "global"} {
       -format end -sort_by_slack > $::env(REPORTS)/place_ends_$mode.rpt
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/place_electrical.rpt
+  report_checks -scenes ${corner}_func -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+    -format end -digits 3 > $::env(REPORTS)/place_margin_ends.rpt
   report_design_area
 
   write_db $::env(RESULTS)/place.odb

@@ -1,0 +1,189 @@
+# ECO round on the routed fsync: repairs on extracted wires, and the touched nets routed again
+
+read_db $::env(RESULTS)/route.odb
+source $::env(KIT_TCL)
+set_thread_count $::env(THREADS)
+source $::env(FLOW_DIR)/timing.tcl
+read_constraints_on_tree
+file mkdir $::env(REPORTS)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+kit_cell_padding
+set block [ord::get_db_block]
+
+# Parasitics
+# The routed database is extracted here with the kit's rules, as sign-off
+# extracts it.
+read_extraction eco_start
+report_stage eco_start
+
+# Pins and places of each signal net before the edits
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures $block]
+
+# Repairs
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::kit_setup_margin(detailed_route) -skip_pin_swap -skip_gate_cloning
+kit_repair_hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+
+# Antennas
+# The router's check passes some long met4 runs into small gates that
+# sign-off's check fails by up to 6%. Every gate pin whose ratio on some layer
+# comes within ECO_ANTENNA_MARGIN percent of its limit is repaired here: a
+# diode beside the gate, or a buffer beside an SRAM pin.
+# A clock net takes a diode only where it breaks the rule itself, since its
+# nets should carry clock cells alone, and a pin that an earlier round
+# repaired is not taken again.
+proc eco_antenna_pins {report margin done} {
+  check_antennas -verbose -report_file $report
+  set block [ord::get_db_block]
+  set share [expr {1.0 - $margin / 100.0}]
+  set pins {}
+  set clock_net 0
+  set pin_name ""
+  set partial ""
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      set pin_name ""
+      set net [$block findNet [string map {\\ {}} $net_name]]
+      if {$net eq "NULL"} {
+        set net [$block findNet $net_name]
+      }
+      set clock_net [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+      set pin_name $name
+    } elseif {[regexp {^\s+Partial area ratio:\s+(\S+)} $line -> value]} {
+      set partial $value
+    } elseif {[regexp {^\s+Required ratio:\s+(\S+) \((Gate|Side) area\)} $line -> required]} {
+      set limit [expr {$clock_net ? $required : $required * $share}]
+      if {$required > 0 && $partial ne "" && $partial > $limit && $pin_name ne ""
+          && $pin_name ni $pins && $pin_name ni $done} {
+        lappend pins $pin_name
+      }
+      set partial ""
+    }
+  }
+  close $file
+  return $pins
+}
+
+# Puts a diode beside each named gate pin, or a buffer beside an SRAM pin,
+# and returns their count
+proc eco_fix_antennas {pins round} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+  set count 0
+  foreach pin_name $pins {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] eq "NULL"} {
+      error "eco: no pin $pin_name of the antenna check in the database"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # An SRAM pin lies on met4, so the wire that breaks the rule joins it on
+    # met4, and sign-off counts no diode's gate there. A buffer beside the pin
+    # takes that wire instead, and leaves the pin only a short stub.
+    if {[[$inst getMaster] isBlock]} {
+      set unit [$block getDbUnitsPerMicron]
+      insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::env(ECO_PIN_BUFFER) \
+        -buffer_name eco_pin_buffer -net_name eco_pin_net \
+        -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+    } else {
+      set cell [odb::dbInst_create $block $diode eco_diode_${round}_$count]
+      [$cell findITerm DIODE] connect [$iterm getNet]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    incr count
+  }
+  global_connect
+  return $count
+}
+
+# Wires of every net whose pins changed or moved are taken out and routed
+# again.
+proc eco_reroute {before name} {
+  set block [ord::get_db_block]
+  kit_cell_padding
+  detailed_placement
+  check_placement -verbose
+  set touched 0
+  dict for {net_name pins} [net_signatures $block] {
+    if {[dict exists $before $net_name] && [dict get $before $net_name] eq $pins} {
+      continue
+    }
+    set net [$block findNet $net_name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+  puts "eco: $touched nets touched"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS)/${name}_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+  puts "eco: [count_router_violations $::env(REPORTS)/${name}_drc.rpt] router violations after $name"
+}
+
+set antenna_pins [eco_antenna_pins $::env(REPORTS)/eco_antennas_start.rpt $::env(ECO_ANTENNA_MARGIN) {}]
+puts "eco: [llength $antenna_pins] gate pins within $::env(ECO_ANTENNA_MARGIN)% of an antenna limit"
+eco_fix_antennas $antenna_pins 0
+set repaired $antenna_pins
+eco_reroute $before eco
+
+# New wires can come near a limit again, so the check is repeated on them.
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  set antenna_pins [eco_antenna_pins $::env(REPORTS)/eco_antennas_$round.rpt $::env(ECO_ANTENNA_MARGIN) $repaired]
+  puts "eco: round $round, [llength $antenna_pins] gate pins within $::env(ECO_ANTENNA_MARGIN)% of an antenna limit"
+  if {[llength $antenna_pins] == 0} {
+    break
+  }
+  set before [net_signatures $block]
+  global_route -start_incremental
+  eco_fix_antennas $antenna_pins $round
+  lappend repaired {*}$antenna_pins
+  eco_reroute $before eco_$round
+}
+
+# Fill cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+set antennas [check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt]
+puts "eco: $antennas antenna violations"
+
+check_clock_cells [concat $::env(CTS_TRUNK_CLOCK) $::env(CTS_PORT_CLOCKS)]
+
+write_db $::env(RESULTS)/eco.odb
+write_def $::env(RESULTS)/eco.def
+write_verilog $::env(RESULTS)/eco.v
+
+# Timing on extracted wires
+read_extraction eco
+report_stage eco
+report_clock_tree eco
+report_design_area
