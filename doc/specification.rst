@@ -300,9 +300,17 @@ After a reset of ``clk_sym`` the code index is 0 and the threshold is 5,000.
 Pipeline
 --------
 
-Symbols are accepted at most once every five cycles. A free-running phase
-counter runs 0 to 4, and ``in_ready`` can be high only in phase 0. The cycle
-in which a symbol is accepted is cycle 0 of its lag.
+``TRANSFORM_CYCLES`` sets the transform rate: one transform per cycle (1,
+the default, 16 Msym/s) or one per two cycles (2, 8 Msym/s). A lag takes
+``5 TRANSFORM_CYCLES`` cycles, five or ten. A free-running phase counter
+runs through the cycles of a lag from 0, and ``in_ready`` can be high only in
+phase 0, so symbols are accepted at most once a lag and always a whole
+number of lags apart. The cycle in which a symbol is accepted is cycle 0 of
+its lag, and ``L = N - 5993`` names the lag whose P4 window symbol ``N``
+completes.
+
+One transform per cycle
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. table:: One lag at one transform per cycle
 
@@ -325,8 +333,102 @@ P4 enters the transform at cycle 7, so the metric of the lag is registered
 at cycle 16, within the 18 cycles that the requirements allow from the
 acceptance of the last P4 symbol. An assertion in the RTL checks this.
 
-``TRANSFORM_CYCLES`` selects one transform per cycle (1, 16 Msym/s) or per
-two cycles (2, 8 Msym/s). Only 1 is built, see `Open items`_.
+Two cycles per transform
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At two cycles per transform the datapath after the input register does half
+of a transform per cycle. A window stays in the input register for two
+cycles. In the first, the first radix-4 stage forms ``Y(m2, b1)`` for
+``b1`` = 0 and 1, and in the second for ``b1`` = 2 and 3. Half B follows
+half A one cycle behind through the twiddles and the second stage, so the
+transform gives bins 0, 1, 4, 5, 8, 9, 12 and 13 (half A) and then bins 2,
+3, 6, 7, 10, 11, 14 and 15 (half B). The bins unit squares the eight bins of
+a half in one cycle.
+
+Taken in the plain order, P4 would enter the transform at cycle 11 and the
+metric would be registered at cycle 21. So P4 goes first, and the SOF, P1,
+P2 and P3 windows lead it by one symbol. Their taps sit one symbol nearer the
+input, so after symbol ``N`` has shifted in, P4 holds its part of lag ``L``
+and the other four windows hold lag ``L + 1``. Those four are transformed
+during lag ``L``, after P4, and lag ``L + 1`` only needs its own P4 when its
+symbol arrives.
+
+.. table:: Windows into the transform input register at two cycles per transform
+
+   =======  ==========================================
+   Cycle    Window
+   =======  ==========================================
+   3        P4 of lag ``L``
+   5        SOF of lag ``L + 1``
+   7        P1 of lag ``L + 1``
+   9        P2 of lag ``L + 1``
+   11       P3 of lag ``L + 1``
+   13       P4 of lag ``L + 1`` when the input runs at full rate
+   =======  ==========================================
+
+.. table:: P4 of lag L at two cycles per transform
+
+   =======  ==============================================================
+   Cycle    Step
+   =======  ==============================================================
+   0        symbol accepted into the input register
+   1        all windows shift
+   2        pair sums registered beside each window
+   3        P4 into the transform input register
+   4        first radix-4 stage of half A
+   5        twiddle products of half A, first radix-4 stage of half B
+   6        twiddle sums of half A, twiddle products of half B
+   7        second radix-4 stage of half A, twiddle sums of half B
+   8        squares of half A, second radix-4 stage of half B
+   9        magnitudes of half A, squares of half B
+   10       half A accumulated, magnitudes of half B
+   11       half B accumulated
+   12, 13   bin maximum over 16 bins
+   =======  ==============================================================
+
+The metric of lag ``L`` is registered at cycle 13, five cycles inside the
+limit of 18. The same assertion as at one transform per cycle checks it.
+
+The windows still reach the accumulators in the order SOF, P1, P2, P3, P4,
+so one set of 16 sums is enough and the lags never overlap in it. The SOF of
+lag ``L + 1`` restarts half A's sums on the edge that ends cycle 12, which is
+the same edge that registers the first cycle of the bin maximum, so that
+cycle still sees the sums of lag ``L``. At full rate the transform is busy in
+every cycle.
+
+Eight adders serve the 16 sums. They are held in two banks of eight, newer
+and older, which move only in cycles with magnitudes. In such a cycle, newer
+takes older plus the new magnitudes (or the magnitudes alone for the SOF),
+and older takes newer. The halves alternate, so older always holds the sums
+of the half that arrives. After half B of P4 has been added, newer holds the
+bins with ``b1`` = 2 and 3 and older those with ``b1`` = 0 and 1.
+
+The twiddle positions of the two halves share their multipliers. Position
+``(m2, b1)`` of half A and position ``(m2, b1 + 2)`` of half B go through one
+unit. Two units with the constants 946 and 392 and three with 724 are left,
+against four of each at one transform per cycle. A unit with exponent 0 in
+half A passes ``Y`` beside its multiplier.
+
+.. table:: Twiddle exponents of the shared positions, half A then half B
+
+   ====  =====================================  =====================================
+   m2    b1 = 0, then 2                         b1 = 1, then 3
+   ====  =====================================  =====================================
+   0     0, 0 (no unit)                         0, 0 (no unit)
+   1     0, 2 (724, and a pass)                 1, 3 (946 and 392)
+   2     0, 4 (a pass, and a turn by ``-j``)    2, 6 (724)
+   3     0, 6 (724, and a pass)                 3, 9 (946 and 392)
+   ====  =====================================  =====================================
+
+Here ``W^9 = -W^1``, so exponent 9 is exponent 1 with all four products
+negated, and ``Y W^6 = (-j Y) W^2`` exactly, because the turn by ``-j``
+comes before the rounding. Every value stays bit for bit as above.
+
+The pilot table of P1 to P3 must change with their windows. At two cycles
+per transform, blocks 1 to 3 of a new table go active with the 5,993rd
+symbol after the packet and block 4 and the threshold with the 5,994th, so
+the first lag after the packet uses the new table in all four pilot windows
+and the lag before it uses the old one.
 
 Latency
 ~~~~~~~
@@ -334,8 +436,9 @@ Latency
 The lag evaluated when symbol ``N`` is accepted is ``L = N - 5993``. Symbols
 leave from an output tap 6,121 symbols behind the newest, so symbol ``L``
 leaves when symbol ``L + 6121`` is accepted. A candidate closes after lag
-``L + 120`` is evaluated, 16 cycles after symbol ``L + 6113`` is accepted,
-which is eight lags before its symbol leaves.
+``L + 120`` is evaluated, 16 cycles after symbol ``L + 6113`` is accepted
+(13 at two cycles per transform), which is eight lags before its symbol
+leaves.
 
 After a reset of ``clk_sym`` the line refills. The peak search starts once
 5,994 symbols have been accepted, and ``out_valid`` can rise once 6,122 have,
@@ -368,11 +471,28 @@ macro and has half a cycle to get there.
 Each segment writes one word every two symbols and reads one word every two
 symbols at its tap. Segment D also reads the output tap and serves the header
 decoder. The line's own accesses take fixed cycles of the lag, and the decoder
-uses the cycles that the line leaves free, at least seven of every ten at
-full rate, so its reads never delay the line. The coarse pass reads the
-SOF words (twice for bin -8) and the fine pass all 45 or 46 words, 58 to 74
-reads in all. A frame that starts on an
-odd symbol spans 46 words, and the unused half words are dropped.
+uses the cycles that the line leaves free, so its reads never delay the line.
+The coarse pass reads the SOF words (twice for bin -8) and the fine pass all
+45 or 46 words, 58 to 74 reads in all. A frame that starts on an odd symbol
+spans 46 words, and the unused half words are dropped.
+
+.. table:: Line accesses, counted from the lag's cycle 0
+
+   ========================  ====================  =====================
+   Access                    One per cycle         One per two cycles
+   ========================  ====================  =====================
+   write, segments A to D    odd lags, cycle 2     even lags, cycle 2
+   window taps, A to D       odd lags, cycle 3     even lags, cycle 3
+   output tap, D             even lags, cycle 2    even lags, cycle 4
+   ========================  ====================  =====================
+
+At one transform per cycle the decoder gets at least seven of every ten
+cycles of segment D, and at two cycles per transform at least 17 of every
+20. At two cycles per transform the taps of P3, P2, P1 and the SOF and the
+writes of segments B to D lie one symbol nearer the input, and segment A is
+written from elements 1 and 2 of P4 instead of 0 and 1. Every pair word of
+the windows then starts on an even symbol in an even lag, which is why the
+window accesses move to the even lags.
 
 Clocks, resets and modes
 ------------------------
@@ -453,8 +573,12 @@ Budgets
    Placed slack (trial)            no worse than -0.625 ns (5% of the period)
    Insertion delay, skew           3.8 ns, 0.7 ns
    IR drop                         3% per rail with 5 mW per SRAM
-   Lag latency                     18 cycles to the bin maximum
-   Throughput                      5 cycles per lag
+   Lag latency                     18 cycles to the bin maximum (16 reached at one
+                                   transform per cycle, 13 at two)
+   Throughput                      5 cycles per lag, or 10 at two cycles per
+                                   transform
+   Header decoder                  480 cycles from its start, against 120 lags of
+                                   600 cycles (1,200 at two cycles per transform)
    ==============================  =================================================
 
 Open items
@@ -467,10 +591,11 @@ Open items
 * At 6 dB Es/N0 the PLS code is wrong in about 1.8% of frames, because the
   residual frequency comes from the two SOF halves alone (model, 3,600
   frames, ``python3 model/check_model.py --figures``).
-* ``TRANSFORM_CYCLES = 2`` is not built. The first synthesis gave 45,670
-  cells, 27% over the plan, but two cycles per transform would take ten
-  cycles per lag, against the five that the throughput goal allows, so one
-  transform per cycle stays.
+* Both settings of ``TRANSFORM_CYCLES`` are built, and the default is 1.
+  The first synthesis gave 45,670 cells, 27% over the plan. Two cycles per
+  transform halves the rate to 8 Msym/s, which the requirements accept after
+  trial synthesis, and the setting is chosen on the synthesized cell counts
+  of both.
 * The DVB-S2X header code above follows our reading of the standard's PL
   signalling clause. The generator word for ``p7`` must be checked against
   the standard's own table before tape-out.

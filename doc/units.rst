@@ -5,8 +5,10 @@ The block is one level, ``fsync``, with seven units and four wrappers. This
 page gives the signals between them and the cycle in which each one is valid,
 so that every unit can be written and tested on its own. Cycle numbers count
 from the cycle in which a symbol is accepted (cycle 0), as in the pipeline
-table of the specification. A value "visible in cycle c" was registered on the
-rising edge that starts cycle c.
+tables of the specification. A value "visible in cycle c" was registered on
+the rising edge that starts cycle c. Every unit that depends on the transform
+rate takes the top's ``TRANSFORM_CYCLES`` (1 or 2), and a lag lasts
+``LAG_CYCLES = 5 TRANSFORM_CYCLES`` cycles.
 
 A symbol is 16 bits, ``{I, Q}``, with I in bits 15 to 8. Every symbol gets a
 16-bit sequence number ``seq``, counting accepted untagged beats from 0 after
@@ -39,9 +41,9 @@ number of its first SOF symbol. All lag and sequence comparisons are modulo
 Top
 ---
 
-The phase counter runs 0 to 4 from the release of the reset. ``in_ready`` is
-high in phase 0 when the output buffer has room for one more symbol, counting
-any push still on its way. ``sym_accept`` and ``cfg_accept`` are one-cycle
+The phase counter runs 0 to ``LAG_CYCLES - 1`` from the release of the
+reset. ``in_ready`` is high in phase 0 when the output buffer has room for
+one more symbol, counting any push still on its way. ``sym_accept`` and ``cfg_accept`` are one-cycle
 pulses in cycle 0 for an untagged and a tagged beat. The input register holds
 the symbol in cycle 1, together with ``shift`` and the symbol's ``seq``.
 
@@ -82,7 +84,10 @@ Configuration
 
 The active table and threshold change only in cycle 1 of the 5,994th symbol
 after a packet, so the correlator's cycle 2 and the bins' threshold sample of
-that lag see the new values and the lag before sees the old ones.
+that lag see the new values and the lag before sees the old ones. At two
+cycles per transform, blocks 1 to 3 of the table (bits 215 to 0) change one
+symbol earlier, in cycle 1 of the 5,993rd symbol, because the correlator
+takes P1 to P3 of a lag one lag ahead of its P4.
 
 Line
 ----
@@ -119,13 +124,39 @@ bits ``16 k + 15`` to ``16 k``. They change only in cycle 1 and are visible
 from cycle 2. The line prefetches each tap word in the previous lag, so every
 window shift takes its symbols from registers.
 
+At two cycles per transform, ``window_sof``, ``window_p1``, ``window_p2`` and
+``window_p3`` hold the frame symbols of lag ``seq - 5992``, one symbol ahead
+of the table above, and ``window_p4`` is unchanged. The line then works in
+even lags only, as the specification's table of line accesses shows.
+
+The write and tap addresses come from delays behind the newest symbol. A
+segment writes the pair of window elements named below, and reads its tap
+one pair ahead of the window after it.
+
+.. table:: Delays behind the newest symbol, at one and at two cycles per transform
+
+   =======  ==================  =============  =============  =============
+   Segment  Written from        Write delay    Tap delay      Tap delay
+                                (1, 2)         at 1           at 2
+   =======  ==================  =============  =============  =============
+   A        P4 elements 0, 1    35, 34         1,475          1,474
+            (1, 2 at two)
+   B        P3 elements 0, 1    1,511, 1,510   2,951          2,950
+   C        P2 elements 0, 1    2,987, 2,986   4,427          4,426
+   D        P1 elements 0, 1    4,463, 4,462   5,967          5,966
+   =======  ==================  =============  =============  =============
+
+The output tap reads segment D at a delay of 6,120 at both rates.
+
 Correlator and transform
 ------------------------
 
 ``fsync_corr`` registers the transform inputs ``x(m)`` of all five windows in
 cycle 2 (visible from cycle 3) and holds them until the next lag's cycle 2.
 They are buses of 16 complex values, each ``{xI, xQ}`` of 11 bits signed,
-with ``m`` at bits ``22 m + 21`` to ``22 m``.
+with ``m`` at bits ``22 m + 21`` to ``22 m``. The correlator is the same at
+both rates. At two cycles per transform its SOF to P3 inputs belong to the
+next lag, because their windows do.
 
 ``fsync_fft16`` loads its input register from SOF, P1, P2, P3 and P4 at the
 ends of cycles 3 to 7, as counted from the ``lag_start`` pulse in cycle 2.
@@ -133,13 +164,37 @@ Its output is 16 complex values of 15 bits, with ``transform_valid``,
 ``transform_first`` (SOF) and ``transform_last`` (P4) beside them. P4's
 output is visible in cycle 12.
 
+At two cycles per transform the input register loads P4, SOF, P1, P2 and P3
+at the ends of cycles 3, 5, 7, 9 and 11 and once more on the next edge, and
+zeros at the end of cycle 13 unless the next lag's P4 comes then. The output
+is eight complex values, half A and then half B of each window in
+consecutive cycles. Slot ``j`` of half ``h`` (0 for A) holds bin
+``{j[2:1], h, j[0]}``, so slot 2 holds bin 4 in half A and bin 6 in half B.
+``transform_first`` is high with both halves of the SOF and
+``transform_last`` with half B of P4 alone. P4's halves are visible in
+cycles 8 and 9.
+
+.. table:: Transform output
+
+   =====================  =====  ==================================================
+   Signal                 Width  Meaning
+   =====================  =====  ==================================================
+   ``transform_outputs``  480    ``{XI, XQ}`` of 15 bits each, slot ``j`` at bits
+                          or     ``30 j + 29`` to ``30 j``, 16 slots at one
+                          240    transform per cycle and 8 at two
+   ``transform_valid``    1      the output holds a window
+   ``transform_first``    1      it is the SOF
+   ``transform_last``     1      it is the last output of P4
+   =====================  =====  ==================================================
+
 Bins and peak search
 --------------------
 
 ``fsync_bins`` takes the transform output, ``lag_enable`` and the lag's
 sequence number carried from cycle 2, and samples ``threshold`` in cycle 2
-of each lag. The metric and bin of the lag are registered in cycle 16. The
-peak search gives:
+of each lag. The metric and bin of the lag are registered in cycle 16, or in
+cycle 13 at two cycles per transform, where the squarers and adders take the
+eight bins of one half per cycle. The peak search gives:
 
 .. table:: Candidate signals
 
@@ -153,8 +208,9 @@ peak search gives:
    ``cand_close``      1      the candidate closed (pulse), with the same fields
    ==================  =====  ======================================================
 
-An assertion checks that the metric of a lag is registered at most 18 cycles
-after its last P4 symbol was accepted.
+An assertion checks that the metric of a lag is registered in its cycle 16
+(13), and another that this is at most 18 cycles after its last P4 symbol
+was accepted.
 
 Header decoder
 --------------

@@ -152,7 +152,7 @@ module fsync #(
   logic [351:0] p2_inputs;
   logic [351:0] p3_inputs;
   logic [351:0] p4_inputs;
-  logic [479:0] transform_outputs;
+  logic [480/TRANSFORM_CYCLES-1:0] transform_outputs;
   logic         transform_valid;
   logic         transform_first;
   logic         transform_last;
@@ -170,7 +170,9 @@ module fsync #(
   logic [15:0]  decoder_corr_q;
   logic [7:0]   decoder_pls;
 
-  fsync_cfg u_cfg (
+  fsync_cfg #(
+    .TRANSFORM_CYCLES (TRANSFORM_CYCLES)
+  ) u_cfg (
     .clock          (clk_sym),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -182,7 +184,9 @@ module fsync #(
     .packet_dropped (packet_dropped)
   );
 
-  fsync_line u_line (
+  fsync_line #(
+    .TRANSFORM_CYCLES (TRANSFORM_CYCLES)
+  ) u_line (
     .clock           (clk_sym),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
@@ -238,9 +242,12 @@ module fsync #(
     .transform_last    (transform_last)
   );
 
-  fsync_bins u_bins (
+  fsync_bins #(
+    .TRANSFORM_CYCLES (TRANSFORM_CYCLES)
+  ) u_bins (
     .clock             (clk_sym),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .transform_outputs (transform_outputs),
     .transform_valid   (transform_valid),
     .transform_first   (transform_first),

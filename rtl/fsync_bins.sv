@@ -2,13 +2,18 @@
 // transform output is squared in two cycles, the magnitudes are accumulated per bin from
 // the SOF to P4, and the largest sum is found in two cycles with the lowest bin winning a
 // tie. The peak search then keeps one open candidate, which a strictly larger metric
-// replaces and which closes once 120 lags have followed it. The candidate outputs are
-// registered at the end of cycle 17 of the lag. We need no valid flag, because the five
-// windows of a lag always arrive in consecutive cycles. transform_valid is only checked.
-module fsync_bins (
+// replaces and which closes once 120 lags have followed it. At two cycles per transform the
+// squarers take the eight bins of one half per cycle, and eight adders serve the 16 sums.
+module fsync_bins #(
+    parameter int TRANSFORM_CYCLES = 1
+) (
     input  logic         clock,
     input  logic         rst_n,
-    input  logic [479:0] transform_outputs,
+    // verilator lint_off UNUSEDSIGNAL
+    // Only the accumulator banks of two cycles per transform have a clock gate.
+    input  logic         scan_en,
+    // verilator lint_on UNUSEDSIGNAL
+    input  logic [480/TRANSFORM_CYCLES-1:0] transform_outputs,
     input  logic         transform_valid,
     input  logic         transform_first,
     input  logic         transform_last,
@@ -33,21 +38,24 @@ module fsync_bins (
     endfunction
     // verilator lint_on UNUSEDSIGNAL
 
-    logic [19:0] square_i [16];
-    logic [19:0] square_q [16];
+    localparam int SLOTS = 16 / TRANSFORM_CYCLES;
+    localparam int METRIC_CYCLE = TRANSFORM_CYCLES == 1 ? 16 : 13;
+
+    logic [19:0] square_i [SLOTS];
+    logic [19:0] square_q [SLOTS];
 
     always_ff @(posedge clock) begin
-        for (int b = 0; b < 16; b++) begin
+        for (int b = 0; b < SLOTS; b++) begin
             square_i[b] <= square(transform_outputs[30*b+18 +: 12]);
             square_q[b] <= square(transform_outputs[30*b+3 +: 12]);
         end
     end
 
     // Magnitudes
-    logic [16:0] magnitude [16];
+    logic [16:0] magnitude [SLOTS];
 
     always_ff @(posedge clock) begin
-        for (int b = 0; b < 16; b++) begin
+        for (int b = 0; b < SLOTS; b++) begin
             magnitude[b] <= 17'((21'(square_i[b]) + 21'(square_q[b])) >> 3);
         end
     end
@@ -56,9 +64,55 @@ module fsync_bins (
     logic [19:0] accumulator [16];
     logic        first_magnitude;
 
-    always_ff @(posedge clock) begin
-        for (int b = 0; b < 16; b++) begin
-            accumulator[b] <= (first_magnitude ? 20'd0 : accumulator[b]) + 20'(magnitude[b]);
+    if (TRANSFORM_CYCLES == 1) begin : direct
+        always_ff @(posedge clock) begin
+            for (int b = 0; b < 16; b++) begin
+                accumulator[b] <= (first_magnitude ? 20'd0 : accumulator[b]) + 20'(magnitude[b]);
+            end
+        end
+    end else begin : rotating
+        // Two banks of eight sums move on with every half. The newer bank takes the older
+        // one plus the magnitudes and the older bank takes the newer one, so the older bank
+        // always holds the sums of the half that arrives. After half B of P4, newer holds
+        // bins {b2, 1, r} and older bins {b2, 0, r} for slot 2 b2 + r.
+        logic [19:0] newer [8];
+        logic [19:0] older [8];
+        logic        valid_squared;
+        logic        valid_magnitude;
+        logic        bank_clock;
+
+        always_ff @(posedge clock or negedge rst_n) begin
+            if (!rst_n) begin
+                valid_squared <= 1'b0;
+                valid_magnitude <= 1'b0;
+            end else begin
+                valid_squared <= transform_valid;
+                valid_magnitude <= valid_squared;
+            end
+        end
+
+        fsync_clock_gate u_bank_gate (
+            .clock       (clock),
+            .enable      (valid_magnitude),
+            .test_enable (scan_en),
+            .gated_clock (bank_clock)
+        );
+
+        always_ff @(posedge bank_clock) begin
+            for (int j = 0; j < 8; j++) begin
+                newer[j] <= (first_magnitude ? 20'd0 : older[j]) + 20'(magnitude[j]);
+                older[j] <= newer[j];
+            end
+        end
+
+        for (genvar b = 0; b < 16; b++) begin : bin
+            localparam int SLOT = 2 * (b / 4) + b % 2;
+
+            if (b % 4 >= 2) begin : second_half
+                assign accumulator[b] = newer[SLOT];
+            end else begin : first_half
+                assign accumulator[b] = older[SLOT];
+            end
         end
     end
 
@@ -147,31 +201,43 @@ module fsync_bins (
         end
     end
 
-    // Lag fields are sampled in cycle 2 and moved on in cycles 7 and 12, because three lags
-    // can be in flight at full rate.
-    logic [4:0] start_delay;
-
-    always_ff @(posedge clock or negedge rst_n) begin
-        if (!rst_n) begin
-            start_delay <= '0;
-        end else begin
-            start_delay <= {start_delay[3:0], lag_start};
-        end
-    end
-
+    // Lag fields are sampled in cycle 2. At one transform per cycle three lags can be in
+    // flight, so they move on in cycles 7 and 12. At two cycles per transform the next lag
+    // starts in cycle 12 at the earliest, and they move on once, in cycle 9.
     logic [36:0] lag_sampled;
-    logic [36:0] lag_middle;
     logic [36:0] lag_decided;
 
     always_ff @(posedge clock) begin
         if (lag_start) begin
             lag_sampled <= {lag_enable, lag_seq, threshold};
         end
-        if (start_delay[4]) begin
-            lag_middle <= lag_sampled;
+    end
+
+    if (TRANSFORM_CYCLES == 1) begin : three_lags
+        logic [4:0]  start_delay;
+        logic [36:0] lag_middle;
+
+        always_ff @(posedge clock or negedge rst_n) begin
+            if (!rst_n) begin
+                start_delay <= '0;
+            end else begin
+                start_delay <= {start_delay[3:0], lag_start};
+            end
         end
-        if (transform_last) begin
-            lag_decided <= lag_middle;
+
+        always_ff @(posedge clock) begin
+            if (start_delay[4]) begin
+                lag_middle <= lag_sampled;
+            end
+            if (transform_last) begin
+                lag_decided <= lag_middle;
+            end
+        end
+    end else begin : two_lags
+        always_ff @(posedge clock) begin
+            if (transform_last) begin
+                lag_decided <= lag_sampled;
+            end
         end
     end
 
@@ -223,10 +289,22 @@ module fsync_bins (
     // Transform flags
     window_flags: assert property (@(posedge clock) (transform_first || transform_last) |-> transform_valid);
 
-    // Metric in cycle 16. A reset drops the lags in flight, and we check from the metric
-    // back to its lag_start.
+    // Metric in cycle 16, or 13 at two cycles per transform, two cycles after lag_start's.
+    // A reset drops the lags in flight, and we check from the metric back to its lag_start.
     // verilator lint_off TICKCOUNT
-    metric_latency: assert property (@(posedge clock) metric_load |-> $past(lag_start, 14));
+    metric_latency: assert property (@(posedge clock) metric_load |-> $past(lag_start, METRIC_CYCLE - 2));
     // verilator lint_on TICKCOUNT
+
+    latency_limit: assert property (@(posedge clock) METRIC_CYCLE <= 18);
+
+    // At two cycles per transform every window comes as half A then half B, and P4 ends
+    // with half B.
+    if (TRANSFORM_CYCLES == 2) begin : half_checks
+        sof_halves: assert property (@(posedge clock) disable iff (!rst_n)
+            transform_first |=> transform_first != $past(transform_first, 2));
+
+        last_half: assert property (@(posedge clock) disable iff (!rst_n)
+            transform_last |-> $past(transform_valid) && !$past(transform_last));
+    end
 
 endmodule

@@ -3,8 +3,11 @@
 // code index and steps the four scrambler states through the pilot blocks,
 // shifting R into the shadow table. The shadow table and the threshold go
 // active with the 5,994th symbol after the packet, and after a reset the
-// table generated for n = 0 goes active as soon as it is done.
-module fsync_cfg (
+// table generated for n = 0 goes active as soon as it is done. At two cycles
+// per transform blocks 1 to 3 of the table go active one symbol earlier.
+module fsync_cfg #(
+  parameter int TRANSFORM_CYCLES = 1
+) (
   input  logic         clock,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -253,7 +256,6 @@ module fsync_cfg (
   // Active table and threshold
   logic initial_table;
   logic load_active;
-  logic active_clock;
 
   assign load_active = swap || (initial_table && finished);
 
@@ -273,15 +275,55 @@ module fsync_cfg (
     end
   end
 
-  fsync_clock_gate u_active_gate (
-    .clock       (clock),
-    .enable      (load_active),
-    .test_enable (scan_en),
-    .gated_clock (active_clock)
-  );
+  if (TRANSFORM_CYCLES == 1) begin : g_one_table
+    logic active_clock;
 
-  always_ff @(posedge active_clock) begin
-    pilot_rotation <= shadow;
+    fsync_clock_gate u_active_gate (
+      .clock       (clock),
+      .enable      (load_active),
+      .test_enable (scan_en),
+      .gated_clock (active_clock)
+    );
+
+    always_ff @(posedge active_clock) begin
+      pilot_rotation <= shadow;
+    end
+  end else begin : g_split_table
+    // The correlator takes P1 to P3 of a lag with the P4 of the lag before, so
+    // their blocks must change a symbol ahead of block 4.
+    logic         lead_swap;
+    logic         load_lead;
+    logic         lead_clock;
+    logic         active_clock;
+    logic [215:0] lead_blocks;
+    logic [71:0]  last_block;
+
+    assign lead_swap = waiting && sym_accept && swap_count == SWAP_SYMBOL - 13'd1;
+    assign load_lead = lead_swap || (initial_table && finished);
+
+    fsync_clock_gate u_lead_gate (
+      .clock       (clock),
+      .enable      (load_lead),
+      .test_enable (scan_en),
+      .gated_clock (lead_clock)
+    );
+
+    always_ff @(posedge lead_clock) begin
+      lead_blocks <= shadow[215:0];
+    end
+
+    fsync_clock_gate u_active_gate (
+      .clock       (clock),
+      .enable      (load_active),
+      .test_enable (scan_en),
+      .gated_clock (active_clock)
+    );
+
+    always_ff @(posedge active_clock) begin
+      last_block <= shadow[287:216];
+    end
+
+    assign pilot_rotation = {last_block, lead_blocks};
   end
 
 endmodule

@@ -1,13 +1,17 @@
 // The delay line holds the five correlation windows as shift registers, joined
 // by four SRAM segments, and ends in the output tap. Each segment is a ring of
 // 1,024 pair words in two macros (address bit 9 picks the macro), written from
-// the first two elements of the window before it and read one pair ahead for
-// the entry of the window after it. Counting the shift cycle as step 0, odd lags
-// write all four segments in step 1 and read the four window taps in step 2,
-// and even lags read the output tap word from segment D in step 1. The decoder
-// is granted D in any other cycle, combinationally in the cycle of its request.
+// two elements of the window before it and read one pair ahead for the entry
+// of the window after it. Counting the shift cycle as step 0, odd lags write
+// all four segments in step 1 and read the four window taps in step 2, and even
+// lags read the output tap word from segment D in step 1. At two cycles per
+// transform the SOF to P3 windows lead P4 by a symbol, so the window work moves
+// to the even lags and the output tap read to their step 3. The decoder is
+// granted D in any other cycle, combinationally in the cycle of its request.
 
-module fsync_line (
+module fsync_line #(
+  parameter int TRANSFORM_CYCLES = 1
+) (
   input  logic         clock,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -28,17 +32,25 @@ module fsync_line (
   output logic [31:0]  decoder_data
 );
 
-  // Delays behind the newest symbol, for segments A to D
-  localparam int WriteDelay [4] = '{35, 1511, 2987, 4463};
-  localparam int TapDelay [4] = '{1475, 2951, 4427, 5967};
+  // Delays behind the newest symbol, for segments A to D. Lead is 1 when the SOF
+  // to P3 windows hold the next lag.
+  localparam int Lead = TRANSFORM_CYCLES - 1;
+  localparam int WriteDelay [4] = '{35 - Lead, 1511 - Lead, 2987 - Lead, 4463 - Lead};
+  localparam int TapDelay [4] = '{1475 - Lead, 2951 - Lead, 4427 - Lead, 5967 - Lead};
   localparam int OutputDelay = 6120;
+  localparam int Steps = 3 + TRANSFORM_CYCLES;
 
   function automatic logic [9:0] pair_address(input logic [10:0] newest, input logic [10:0] delay);
     return 10'((newest - delay) >> 1);
   endfunction
 
-  logic [3:0]  step;
+  logic [Steps-1:0] step;
   logic        odd_lag;
+  logic        window_lag;
+  logic        window_shift;
+  logic        entry_high;
+  logic        output_read;
+  logic        output_setup;
   logic        pair_write;
   logic [3:0]  line_access;
   logic [9:0]  line_address [4];
@@ -68,24 +80,38 @@ module fsync_line (
       step <= '0;
       odd_lag <= 1'b0;
     end else begin
-      step <= {step[2:0], shift};
+      step <= {step[Steps-2:0], shift};
       if (shift) begin
         odd_lag <= seq[0];
       end
     end
   end
 
-  lag_spacing: assert property (@(posedge clock) shift |-> step == 4'b0000);
+  lag_spacing: assert property (@(posedge clock) shift |-> step == '0);
 
-  // Line schedule
-  assign pair_write = odd_lag & step[0];
-  assign line_access[2:0] = {3{odd_lag & (step[0] | step[1])}};
-  assign line_access[3] = step[0] | (odd_lag & step[1]);
+  // Line schedule. Pair words of the windows start on an even symbol in odd
+  // lags, or in even lags when the windows lead.
+  assign window_lag = odd_lag ^ 1'(Lead);
+  assign window_shift = shift & (seq[0] ^ 1'(Lead));
+  assign entry_high = seq[0] ^ 1'(Lead);
+  assign pair_write = window_lag & step[0];
+  assign line_access[2:0] = {3{window_lag & (step[0] | step[1])}};
+  assign line_access[3] = (window_lag & (step[0] | step[1])) | output_read;
+
+  if (TRANSFORM_CYCLES == 1) begin : g_output_apart
+    assign output_setup = shift & ~seq[0];
+    assign output_read = ~odd_lag & step[0];
+    assign output_load = ~odd_lag & step[2];
+  end else begin : g_output_with_windows
+    assign output_setup = window_lag & step[1];
+    assign output_read = window_lag & step[2];
+    assign output_load = window_lag & step[4];
+  end
 
   // Segment addresses
   for (genvar s = 0; s < 3; s++) begin : g_window_segment
     always_ff @(posedge clock) begin
-      if (shift && seq[0]) begin
+      if (window_shift) begin
         line_address[s] <= pair_address(seq[10:0], 11'(WriteDelay[s]));
       end else if (pair_write) begin
         line_address[s] <= line_address[s] - 10'((TapDelay[s] - WriteDelay[s]) / 2);
@@ -94,14 +120,12 @@ module fsync_line (
   end
 
   always_ff @(posedge clock) begin
-    if (shift) begin
-      if (seq[0]) begin
-        line_address[3] <= pair_address(seq[10:0], 11'(WriteDelay[3]));
-      end else begin
-        line_address[3] <= pair_address(seq[10:0], 11'(OutputDelay));
-      end
+    if (window_shift) begin
+      line_address[3] <= pair_address(seq[10:0], 11'(WriteDelay[3]));
     end else if (pair_write) begin
       line_address[3] <= line_address[3] - 10'((TapDelay[3] - WriteDelay[3]) / 2);
+    end else if (output_setup) begin
+      line_address[3] <= pair_address(seq[10:0], 11'(OutputDelay));
     end
   end
 
@@ -115,7 +139,7 @@ module fsync_line (
   assign segment_address[3] = line_access[3] ? line_address[3] : decoder_address;
   assign decoder_grant = decoder_request & ~line_access[3];
 
-  assign segment_write_data[0] = window_p4[31:0];
+  assign segment_write_data[0] = window_p4[16*Lead +: 32];
   assign segment_write_data[1] = window_p3[31:0];
   assign segment_write_data[2] = window_p2[31:0];
   assign segment_write_data[3] = window_p1[31:0];
@@ -134,8 +158,8 @@ module fsync_line (
   end
 
   // Segments A to C are read by their window tap alone, and their address
-  // register keeps the tap read's address until the next odd lag's shift, so
-  // its bit 9 still picks the macro that holds the tap word.
+  // register keeps the tap read's address until the next window lag's shift,
+  // so its bit 9 still picks the macro that holds the tap word.
   for (genvar s = 0; s < 3; s++) begin : g_tap
     assign tap_word[s] = bank_data[s][line_address[s][9]];
   end
@@ -160,8 +184,7 @@ module fsync_line (
 
   // D's read register also serves the decoder, so the SOF and output tap
   // words are copied out in the cycle they arrive.
-  assign sof_load = odd_lag & step[3];
-  assign output_load = ~odd_lag & step[2];
+  assign sof_load = window_lag & step[3];
 
   fsync_clock_gate sof_word_gate (
     .clock       (clock),
@@ -209,7 +232,7 @@ module fsync_line (
   );
 
   always_ff @(posedge p3_clock) begin
-    window_p3 <= {seq[0] ? tap_word[0][31:16] : tap_word[0][15:0], window_p3[575:16]};
+    window_p3 <= {entry_high ? tap_word[0][31:16] : tap_word[0][15:0], window_p3[575:16]};
   end
 
   fsync_clock_gate p2_gate (
@@ -220,7 +243,7 @@ module fsync_line (
   );
 
   always_ff @(posedge p2_clock) begin
-    window_p2 <= {seq[0] ? tap_word[1][31:16] : tap_word[1][15:0], window_p2[575:16]};
+    window_p2 <= {entry_high ? tap_word[1][31:16] : tap_word[1][15:0], window_p2[575:16]};
   end
 
   fsync_clock_gate p1_gate (
@@ -231,7 +254,7 @@ module fsync_line (
   );
 
   always_ff @(posedge p1_clock) begin
-    window_p1 <= {seq[0] ? tap_word[2][31:16] : tap_word[2][15:0], window_p1[575:16]};
+    window_p1 <= {entry_high ? tap_word[2][31:16] : tap_word[2][15:0], window_p1[575:16]};
   end
 
   fsync_clock_gate sof_gate (
@@ -242,7 +265,7 @@ module fsync_line (
   );
 
   always_ff @(posedge sof_clock) begin
-    window_sof <= {seq[0] ? sof_word[31:16] : sof_word[15:0], window_sof[415:16]};
+    window_sof <= {entry_high ? sof_word[31:16] : sof_word[15:0], window_sof[415:16]};
   end
 
 endmodule
