@@ -71,6 +71,8 @@ CTS_TRUNK_LAYERS = met3:met4
 CTS_SPINE_LEVELS = 0
 CTS_PORT_CLOCKS = clk_rpt
 CTS_MAX_SKEW = 0.3
+# Tap trees of clock inverters alone came 0.05 ns earlier than with buffers.
+CTS_TREE_CELLS = inverters
 CTS_GATE_SINKS = 8
 CTS_GATE_SPAN = 80
 

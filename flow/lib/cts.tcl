@@ -29,8 +29,15 @@ set port_nets {}
 foreach port $::env(CTS_PORT_CLOCKS) {
   lappend port_nets [[[$block findBTerm $port] getNet] getName]
 }
+# CTS_TREE_CELLS = inverters keeps the tap trees to clock inverters, which
+# switch faster than clock buffers at ss.
+set tree_cells [concat $::kit_clock_buffers $::kit_clock_inverters]
+if {[info exists ::env(CTS_TREE_CELLS)] && $::env(CTS_TREE_CELLS) eq "inverters"} {
+  set tree_cells $::kit_clock_inverters
+}
 set tree_options [list -buf_list [concat $::kit_clock_buffers $::kit_clock_inverters] \
   -root_buf $::kit_clock_root -max_skew $::env(CTS_MAX_SKEW)]
+set tap_options [list -buf_list $tree_cells -root_buf $::kit_clock_root -max_skew $::env(CTS_MAX_SKEW)]
 
 # The builder sizes its cells among all buffers unless the others are barred.
 set other_buffers {}
@@ -41,7 +48,7 @@ foreach buffer $::kit_buffers {
 }
 set_dont_use $other_buffers
 clock_tree_synthesis -clk_nets $port_nets {*}$tree_options
-clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] {*}$tree_options
+clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] {*}$tap_options
 unset_dont_use $other_buffers
 report_cts -out_file $::env(REPORTS)/cts_builder.rpt
 
