@@ -7,7 +7,6 @@ module fsync_tb;
   localparam int TAGS = 4096;
   localparam int RESETS = 64;
   localparam int DELAY = 6121;
-  localparam int LAG = 5;
   localparam int ERROR_LIMIT = 10;
 
   // Run options
@@ -21,6 +20,11 @@ module fsync_tb;
   bit hold_reports = 1'b0;
   bit reset_reports = 1'b0;
   bit steady = 1'b0;
+  string design_source = "rtl/fsync.sv";
+
+  // Setting under test
+  int transform_cycles = 0;
+  int lag = 0;
 
   // Ports
   logic        clk_sym = 1'b0;
@@ -49,7 +53,11 @@ module fsync_tb;
   logic [8:0]  scan_in = '0;
   wire  [8:0]  scan_out;
 
+`ifdef BENCH_TRANSFORM_CYCLES
+  fsync #(.TRANSFORM_CYCLES(`BENCH_TRANSFORM_CYCLES)) dut (
+`else
   fsync dut (
+`endif
     .clk_sym     (clk_sym),
     .rst_sym_n   (rst_sym_n),
     .in_valid    (in_valid),
@@ -240,9 +248,29 @@ module fsync_tb;
     return 1'b1;
   endfunction
 
+  // The bench may not look inside the design, and a netlist keeps no
+  // parameters, so the default is read from the top's source instead.
+  function automatic int default_transform_cycles();
+    int file = $fopen(design_source, "r");
+    string line;
+    int value = 0;
+    if (file == 0) return 0;
+    while (!$feof(file) && $fgets(line, file) != 0)
+      if ($sscanf(line, " parameter int TRANSFORM_CYCLES = %d", value) == 1) break;
+    $fclose(file);
+    return value;
+  endfunction
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("design_source=%s", design_source));
+`ifdef BENCH_TRANSFORM_CYCLES
+    transform_cycles = `BENCH_TRANSFORM_CYCLES;
+`else
+    transform_cycles = default_transform_cycles();
+`endif
+    lag = 5 * transform_cycles;
     input_gaps = test_name == "stalls";
     output_stalls = test_name == "stalls";
     hold_reports = test_name == "report";
@@ -252,6 +280,10 @@ module fsync_tb;
                             "reset_sym", "reset_rpt", "report", "startup", "search",
                             "rounding"})) begin
       fail({"unknown test '", test_name, "'"});
+      $finish;
+    end else if (!(transform_cycles inside {1, 2})) begin
+      fail($sformatf("TRANSFORM_CYCLES %0d is not a setting, or %s gives no default",
+                     transform_cycles, design_source));
       $finish;
     end else if (!load_case()) begin
       $finish;
@@ -387,8 +419,8 @@ module fsync_tb;
       cycles_up = 0;
     end
     if (phase_lost) begin
-    end else if (cycles_up % LAG != 0) begin
-      if (in_ready) fail($sformatf("in_ready in phase %0d", cycles_up % LAG));
+    end else if (cycles_up % lag != 0) begin
+      if (in_ready) fail($sformatf("in_ready in phase %0d", cycles_up % lag));
     end else if (cycles_up == 0 && !in_ready) begin
       fail("in_ready low in the first cycle after the reset release");
       phase_lost = 1'b1;
@@ -450,7 +482,7 @@ module fsync_tb;
   task automatic accept_beat();
     in_fire = 1'b1;
     if (cycles_up == 0) first_cycle_accepts++;
-    if (steady && last_accept_cycle >= 0 && sym_cycle - last_accept_cycle != LAG)
+    if (steady && last_accept_cycle >= 0 && sym_cycle - last_accept_cycle != lag)
       fail($sformatf("beat accepted %0d cycles after the previous one",
                      sym_cycle - last_accept_cycle));
     last_accept_cycle = sym_cycle;
@@ -469,7 +501,7 @@ module fsync_tb;
     int made = symbols_in > DELAY ? symbols_in - DELAY : 0;
     int missing = made - beats_out;
     int lost_tags = 0;
-    bit recent = sym_cycle - last_accept_cycle < 12;
+    bit recent = sym_cycle - last_accept_cycle < 2 * lag + 2;
 
     // the output holds two beats, which a reset right after an input may lose
     if (missing > (recent ? 2 : 0))
@@ -686,7 +718,7 @@ module fsync_tb;
       end
       handshake_resets++;
     end else begin
-      repeat (20) next_sym_cycle();
+      repeat (4 * lag) next_sym_cycle();
     end
 
     begin_symbol_reset(at_end);
@@ -860,7 +892,7 @@ module fsync_tb;
 
   initial begin
     wait (case_loaded);
-    cycle_limit = longint'(LAG) * in_count * (input_gaps ? 4 : 1) + 2000 * reset_count + 20000;
+    cycle_limit = longint'(lag) * in_count * (input_gaps ? 4 : 1) + 2000 * reset_count + 20000;
     while (!(inputs_done && out_index >= out_count && sof_index >= sof_count && reports_complete()))
     begin
       @(posedge clk_sym);
@@ -887,6 +919,7 @@ module fsync_tb;
     if (test_name == "workload" && symbols_total > 1)
       $display("FIGURE cycles_per_lag %0.3f",
                real'(last_symbol_cycle - first_symbol_cycle) / real'(symbols_total - 1));
+    $display("FIGURE transform_cycles %0d", transform_cycles);
     $display("FIGURE beats_checked %0d", beats_checked);
     $display("FIGURE tags_checked %0d", tags_out);
     $display("FIGURE reports_checked %0d", reports_checked);

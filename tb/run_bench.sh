@@ -5,12 +5,14 @@
 #   tb/run_bench.sh --models-only    only the run-time model copies, for other simulators
 #
 # BENCH_FILES replaces the RTL file list, BENCH_CASES the case folder and
-# BENCH_ARGS adds plusargs (for example +seed=3).
+# BENCH_ARGS adds plusargs (for example +seed=3). BENCH_TRANSFORM_CYCLES=2
+# builds the design with that setting instead of its default.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-work=build/bench/verilator
-logs=build/bench/logs
+setting=${BENCH_TRANSFORM_CYCLES:-}
+work=build/bench/verilator${setting:+-$setting}
+logs=build/bench/logs${setting:+-$setting}
 mkdir -p "$work" "$logs"
 
 # Design, runs and clock period from design.json
@@ -22,6 +24,12 @@ bench=$(read_design "' '.join(d['bench']['files'])") || exit 2
 top=$(read_design "d['bench']['top']") || exit 2
 period=$(read_design "d['clocks'][0]['period_ns']") || exit 2
 mapfile -t runs < <(read_design "'\n'.join(d['bench']['plusargs'])")
+
+# The bench reads the default setting from the top's source
+design_top=$(read_design "d['top']") || exit 2
+top_source=$(grep -lE "^\s*module\s+$design_top\b" $rtl | head -1)
+[ -n "$top_source" ] || { echo "FAIL: no module $design_top in $rtl"; exit 2; }
+defines=${setting:+-DBENCH_TRANSFORM_CYCLES=$setting}
 
 # Run-time copies of kit models: the SRAM without its access printout, and
 # the standard cells that the RTL instantiates, with their primitives
@@ -57,7 +65,7 @@ fi
 # Build, with unset registers random as in sign-off (+verilator+rand+reset+2 in BENCH_ARGS)
 start=$(date +%s.%N)
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --x-initial unique --x-assign unique --top-module "$top" -Mdir "$work/obj" -o bench \
+  --x-initial unique --x-assign unique --top-module "$top" -Mdir "$work/obj" -o bench $defines \
   "$work/sram.v" "$work/cells.v" $rtl $bench > "$work/build.log" 2>&1
 if [ $? -ne 0 ]; then
   grep '%Error' "$work/build.log" | head -20
@@ -80,7 +88,8 @@ for run in "${runs[@]}"; do
   cases=${BENCH_CASES:++cases=$BENCH_CASES}
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 120 "$work/obj/bench" $run $cases ${BENCH_ARGS:-} +period_ns=$period > "$log" 2>&1
+  timeout 120 "$work/obj/bench" $run $cases +design_source=$top_source ${BENCH_ARGS:-} +period_ns=$period \
+    > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
@@ -88,7 +97,7 @@ for run in "${runs[@]}"; do
   if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
     passed=$((passed + 1))
     printf '%-16s pass %6.2f s  %s\n' "$name" "$seconds" \
-      "$(grep -E '^FIGURE (cycles_per_lag|beats_checked|tags_checked|reports_checked) ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')"
+      "$(grep -E '^FIGURE (transform_cycles|cycles_per_lag|beats_checked|tags_checked|reports_checked) ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')"
   else
     failed=$((failed + 1))
     printf '%-16s FAIL %6.2f s  exit %s\n' "$name" "$seconds" "$code"
