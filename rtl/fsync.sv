@@ -3,7 +3,7 @@
 // leave the line through a two-entry output buffer, and the one whose sequence
 // number matches the closed candidate carries out_sof, the seed and a report.
 module fsync #(
-  parameter int TRANSFORM_CYCLES = 1
+  parameter int TRANSFORM_CYCLES = 2
 ) (
   input  logic        clk_sym,
   input  logic        rst_sym_n,
