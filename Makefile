@@ -5,6 +5,7 @@ BLOCK := fsync
 include flow/$(BLOCK)/config.mk
 include tools/tools.mk
 include flow/lib/stages.mk
+include flow/lib/views.mk
 include scripts/checks.mk
 include ci.mk
 
