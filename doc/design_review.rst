@@ -36,9 +36,9 @@ First review
    8   A new scrambling code needs up to 268,045 single steps, so        medium    Shadow table filled by a 512-step jump and       bench run ``config`` (n = 262,141 between
        frames within 47,615 symbols of the packet were missed, and a               single steps, swapped with the threshold at      frames)
        table rewritten in place mixed two codes.                                   the first lag after the packet.
-   9   At two cycles per transform the bin maximum lands at cycle 21,    high      SOF to P3 taps one symbol nearer the input and   not built: only ``TRANSFORM_CYCLES`` = 1
-       against the limit of 18.                                                    a second accumulator bank. Only one transform    is implemented, where the RTL assertion
-                                                                                   per cycle is built.                              shows 16 cycles
+   9   At two cycles per transform the bin maximum lands at cycle 21,    high      SOF to P3 taps one symbol nearer the input and   RTL assertion ``metric_latency`` (cycle 13
+       against the limit of 18.                                                    P4 first. The windows still reach the sums in    at two cycles, 16 at one); the twelve
+                                                                                   order, so one set of sums is enough.             bench runs at both settings
    10  The bins unit was costed at 6,000 cells, but 32 squarers, fast    medium    Estimate raised to 8,500 and the total to        cell count per unit at the first synthesis
        accumulators and a 16-way maximum need 8,000 to 10,000.                     37,500.
    11  The SRAM blocks met4 over most of its width and has port-0 pins   high      met4 straps stop at the macro halos, and met5    floorplan and grid run, sign-off grid and
@@ -75,4 +75,35 @@ Second review
    6   A ``clk_sym`` reset 10 ns after the request rose clears the       medium    A report in flight at a ``clk_sym`` reset is     bench run ``reset_sym`` (reset before and
        request before the report clock samples it, so the promised                 specified to arrive whole or not at all.         after the request is sampled)
        report never arrives.
+   ==  ================================================================  ========  ===============================================  ==========================================
+
+Review of the two-cycle schedule
+--------------------------------
+
+The schedule at two cycles per transform was reviewed before it was built
+into the default, by working cases through the requirements and the
+specification alone. The schedule's own figures held: the metric at cycle
+13, ten cycles per lag, and bit-exact sums. The faults were in what the
+specification left unsaid about lags whose metric arrives after the next
+symbol.
+
+.. table:: Cases of the review of the two-cycle schedule
+
+   ==  ================================================================  ========  ===============================================  ==========================================
+   #   Failing case                                                      Severity  Fix                                              Covered by
+   ==  ================================================================  ========  ===============================================  ==========================================
+   1   At full rate the metric of the lag before a packet's first lag    medium    The threshold, the lag number and the judge      specification (Latency); the RTL takes the
+       arrives after the 5,994th symbol, so the text let the new                   flag are taken at cycle 2 of the lag and travel  fields at lag start (``fsync_bins``);
+       threshold judge it, and with an input gap the old one did.                  with it, so the new threshold starts exactly     bench run ``config2``
+                                                                                   with the first lag after the packet.
+   2   After a reset, lag -1 (holding an unwritten SRAM word) has its    medium    The first lag judged is lag 0, by the flag       specification (Latency); bench run
+       metric after the 5,994th symbol at full rate, and "the search               taken with the lag, not by the fill count at     ``startup`` and the four-state run
+       starts once 5,994 symbols are in" admitted it.                              metric time.
+   3   A second packet between the 5,993rd and 5,994th symbols: with     low       A packet waits until its last swap, so the       specification (Pipeline); bench run
+       blocks 1 to 3 swapped a symbol early, whether the first still               second is discarded and flagged.                 ``config2``
+       waited was undefined.
+   4   Segment spans and the swap time were given for one transform per  low       Segment A spans 1,439 symbols and D 1,659 at     specification (Memories, Budgets)
+       cycle only.                                                                 two cycles; both fit their rings.
+   5   With the sums split over two banks, a maximum that reduced each   low       The maximum compares the sums in bin order,      specification (Pipeline); bench run
+       bank first could give a tie between bins 2 and 4 to bin 4.                  whichever bank holds them.                       ``config2``
    ==  ================================================================  ========  ===============================================  ==========================================

@@ -49,9 +49,11 @@ offered. Before the first tagged beat after a reset the seed ports are 0.
 Symbol input
 ------------
 
-``in_ready`` is high for one cycle in five at most, so the block takes at
-most one beat per lag (16 Msym/s at 80 MHz). It is high in phase 0 of the
-phase counter when the output has room for one more symbol, and low while
+``in_ready`` is high for one cycle in ten at most, so the block takes at
+most one beat per lag (8 Msym/s at 80 MHz). In the one-cycle speed grade
+(``TRANSFORM_CYCLES`` = 1) a lag is five cycles, and the rate 16 Msym/s. It
+is high in phase 0 of the phase counter when the output has room for one more
+symbol, and low while
 ``clk_sym``'s reset is asserted or being released. A beat with ``in_tag``
 low is a symbol. It advances the delay line by one and gets the next
 sequence number. A beat with ``in_tag`` high is a configuration word

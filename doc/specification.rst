@@ -301,7 +301,7 @@ Pipeline
 --------
 
 ``TRANSFORM_CYCLES`` sets the transform rate: one transform per cycle (1,
-the default, 16 Msym/s) or one per two cycles (2, 8 Msym/s). A lag takes
+16 Msym/s) or one per two cycles (2, the default, 8 Msym/s). A lag takes
 ``5 TRANSFORM_CYCLES`` cycles, five or ten. A free-running phase counter
 runs through the cycles of a lag from 0, and ``in_ready`` can be high only in
 phase 0, so symbols are accepted at most once a lag and always a whole
@@ -428,7 +428,12 @@ The pilot table of P1 to P3 must change with their windows. At two cycles
 per transform, blocks 1 to 3 of a new table go active with the 5,993rd
 symbol after the packet and block 4 and the threshold with the 5,994th, so
 the first lag after the packet uses the new table in all four pilot windows
-and the lag before it uses the old one.
+and the lag before it uses the old one. A packet counts as waiting until its
+last swap, so a second packet that completes before the 5,994th symbol is
+discarded and never mixes with the first.
+
+The bin maximum compares the 16 sums in bin order, whichever bank holds them,
+so a tie still goes to the lowest bin.
 
 Latency
 ~~~~~~~
@@ -440,9 +445,18 @@ leaves when symbol ``L + 6121`` is accepted. A candidate closes after lag
 (13 at two cycles per transform), which is eight lags before its symbol
 leaves.
 
-After a reset of ``clk_sym`` the line refills. The peak search starts once
-5,994 symbols have been accepted, and ``out_valid`` can rise once 6,122 have,
-so no unwritten SRAM word reaches a window or the output. Symbols still in
+A lag's own fields travel with it through the pipeline: its number ``L``,
+the threshold in force and whether it is judged at all are taken at cycle 2
+of its lag and reach the peak search with its metric. So the peak search
+never reads a count or a register that a later symbol has already changed,
+and input gaps cannot change which lags are judged or against which
+threshold. A new threshold applies from the first lag after its packet,
+whose P4 window the 5,994th symbol after the packet completes.
+
+After a reset of ``clk_sym`` the line refills. The first lag judged is lag
+0, whose P4 window the 5,994th symbol completes, and ``out_valid`` can rise
+once 6,122 symbols have been accepted, so no unwritten SRAM word reaches a
+window that is judged or the output. Symbols still in
 the line at a reset are lost.
 
 Memories
@@ -492,7 +506,8 @@ cycles of segment D, and at two cycles per transform at least 17 of every
 writes of segments B to D lie one symbol nearer the input, and segment A is
 written from elements 1 and 2 of P4 instead of 0 and 1. Every pair word of
 the windows then starts on an even symbol in an even lag, which is why the
-window accesses move to the even lags.
+window accesses move to the even lags. Segment A then spans 1,439 symbols
+and segment D 1,659 symbols in 830 words, both well inside their rings.
 
 Clocks, resets and modes
 ------------------------
@@ -581,6 +596,41 @@ Budgets
                                    600 cycles (1,200 at two cycles per transform)
    ==============================  =================================================
 
+Size
+----
+
+Both settings were synthesized from the same RTL with the same script, and
+the one nearest the planned 36,000 cells, two cycles per transform, is the
+default. The plan's own estimate came to 37,500. The one-cycle setting stays
+built as a second speed grade of 16 Msym/s.
+
+.. table:: Cells per unit at synthesis, planned and for each setting
+
+   ================  =======  ==========  ==========  ====================================================
+   Unit              Planned  One cycle   Two cycles  Reason for the difference from the plan
+   ================  =======  ==========  ==========  ====================================================
+   ``fsync_corr``    9,500    12,022      12,053      the pair sums of all five windows are held for the
+                                                      whole lag (1,556 flops), and each of the 170 window
+                                                      symbols has its own rotation
+   ``fsync_fft16``   9,500    11,156      7,910       the five-way selection and the first adder level
+                                                      stay full width at both settings
+   ``fsync_bins``    8,500    10,273      6,189       32 squarers at one cycle, 16 at two
+   ``fsync_hdr``     3,000    6,435       6,449       the 90 header symbols and both transform stages
+                                                      are held in registers (1,740 flops), and the
+                                                      decoder tries four hypotheses of ``p7`` and ``p0``
+   ``fsync_line``    4,500    3,560       3,558       under the plan: the windows are 2,720 plain flops,
+                                                      and the segments share their address logic
+   ``fsync_cfg``     1,200    1,353       1,331
+   ``fsync_report``  400      125         127         the report word is held in one register
+   top               900      489         502
+   total             37,500   45,413      38,119
+   ================  =======  ==========  ==========  ====================================================
+
+So the planned size is corrected to about 38,000 cells at two cycles per
+transform and 45,400 at one. The correlator and the header decoder account
+for most of the difference, and neither carries function beyond what this
+specification asks.
+
 Open items
 ----------
 
@@ -591,11 +641,6 @@ Open items
 * At 6 dB Es/N0 the PLS code is wrong in about 1.8% of frames, because the
   residual frequency comes from the two SOF halves alone (model, 3,600
   frames, ``python3 model/check_model.py --figures``).
-* Both settings of ``TRANSFORM_CYCLES`` are built, and the default is 1.
-  The first synthesis gave 45,670 cells, 27% over the plan. Two cycles per
-  transform halves the rate to 8 Msym/s, which the requirements accept after
-  trial synthesis, and the setting is chosen on the synthesized cell counts
-  of both.
 * The DVB-S2X header code above follows our reading of the standard's PL
   signalling clause. The generator word for ``p7`` must be checked against
   the standard's own table before tape-out.
