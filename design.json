@@ -61,7 +61,8 @@
       "+test=report",
       "+test=startup",
       "+test=search",
-      "+test=rounding"
+      "+test=rounding",
+      "+test=threshold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -146,7 +146,7 @@ straight through.
    Reset            Outcome
    ===============  ==========================================================================
    ``rst_sym_n``    The line, the windows, the peak search, the decoder, the configuration
-                    (back to ``n = 0`` and a threshold of 5,000), the waiting report and
+                    (back to ``n = 0`` and a threshold of 4,000), the waiting report and
                     both flags are cleared. ``in_ready`` and ``out_valid`` go low, and the
                     seed ports go to 0. The line refills before ``out_valid`` rises again.
                     A report whose request was raised before the reset arrives whole or not

@@ -170,18 +170,58 @@ cycle per symbol, with ``b`` from 8 to 15 read as ``b - 16``.
 The widths were chosen with the model. A clean frame with symbols at 64
 per component and no offset gives a pilot bin of 2,304 per component before
 rounding, a window magnitude of 5,184 (2,704 for the SOF) and a metric of
-23,440. Random data gives about 144 a pilot window and bin, and the largest
-metric of random QPSK data over a million lags was 3,586. No width
+23,440. Random data gives about 144 a pilot window and bin. No width
 overflows, even with every input at -128: the largest values are 5,611 for
 ``X``, 20,592 for ``M`` and 93,008 for the metric.
 
-The metric of a clean frame falls between bins and towards the ends of the
-range. It is 7,013 at 1/64 from a bin centre, about 11,700 at plus and minus
-0.25, and lowest (4,351) near plus and minus 0.234. The reset threshold of
-5,000 therefore leaves two narrow holes, near plus and minus 0.234 cycle per
-symbol, where a clean frame is missed. A threshold of 4,000 closes them at
-the cost of false tags on random data, so the control processor can choose
-(see `Open items`_).
+The metric of a clean frame is lowest half-way between two bins, and lowest
+of all half-way between bin 7 and bin 8, at plus and minus 7.5/32 (0.234)
+cycle per symbol. Two losses add up there. First, a pilot window's 18 pair
+sums span 36 symbols, while bins 1/32 cycle per symbol apart suit a span of
+32. Half a bin off, the phase runs through 0.56 of a turn across the
+window, and the pair sums add up to only 0.56 of their full sum (-5.1 dB).
+The SOF's 13 pair sums lose 2.5 dB. The fold is not to blame, because at any
+bin it gives exactly the sum of all 18 pair sums at that bin's frequency.
+Second, a pair sum passes a tone at ``f`` with the gain ``|cos(pi f)|``,
+which costs 2.6 dB at 0.234 and 3 dB at 0.25.
+
+.. table:: Clean-frame metric at the half-way points, symbols at 64 per component
+
+   ===============  ======  ===============  ======
+   Offset (bins)    Metric  Offset (bins)    Metric
+   ===============  ======  ===============  ======
+   0.5              7,935   4.5              6,493
+   1.5              7,780   5.5              5,850
+   2.5              7,480   6.5              5,133
+   3.5              7,045   7.5              4,324
+   ===============  ======  ===============  ======
+
+Each value is the lower of the two signs and the lowest over eight carrier
+phases, and at 7.5 bins over 1,024 phases.
+
+A lag opens a candidate when its metric reaches the threshold, which is 4,000
+after a reset. We chose it from two distributions measured with the model at
+the level above:
+
+* the lowest clean-frame metric over the whole range, 4,324 at plus and
+  minus 7.5/32,
+* the metric of random QPSK data, which reached 3,500 in 14 lags of 10^7
+  and 4,000 in one (largest 4,155).
+
+The two lie less than 0.2 dB apart, so no threshold separates them with a
+margin. A threshold of 4,000 detects every clean frame between -0.25 and
++0.25 with 0.34 dB of level to spare, at the cost of about one false tag in
+10^7 symbols of data. The earlier value of 5,000 gave no false tag in 10^7
+lags, but it missed clean frames at 0.234 and 0.235 cycle per symbol on
+either side, and found only 8% of frames at 7.5/32 at 10 dB Es/N0,
+against 98.8% now.
+
+Because every metric scales with the input power, the threshold must follow
+the power that the block sees. Payload with noise at 6 dB Es/N0 has 1.25
+times the power of the symbols alone and gave 82 tags in 10^7 lags at 4,000,
+and none at 5,000. The control processor sets the threshold in each
+configuration packet, and can raise it where false tags cost more than
+missed frames at the ends of the range.
 
 Peak search
 ~~~~~~~~~~~
@@ -295,7 +335,8 @@ waiting for its swap is accepted and discarded, and the next report flags it.
 Packets must therefore be at least 5,994 symbols apart. The input never
 stalls on a packet.
 
-After a reset of ``clk_sym`` the code index is 0 and the threshold is 5,000.
+After a reset of ``clk_sym`` the code index is 0 and the threshold is 4,000
+(see `Bins and metric`_).
 
 Pipeline
 --------
@@ -634,13 +675,46 @@ specification asks.
 Open items
 ----------
 
-* The reset threshold of 5,000 misses clean frames in two narrow holes
-  near plus and minus 0.234 cycle per symbol (metric down to 4,351), where
-  the frequency falls between bins and the pair sums lose most. Closing
-  them needs a finer transform or a second grid of bins, not a threshold.
-* At 6 dB Es/N0 the PLS code is wrong in about 1.8% of frames, because the
-  residual frequency comes from the two SOF halves alone (model, 3,600
-  frames, ``python3 model/check_model.py --figures``).
-* The DVB-S2X header code above follows our reading of the standard's PL
-  signalling clause. The generator word for ``p7`` must be checked against
-  the standard's own table before tape-out.
+* The threshold of 4,000 covers the whole offset range with little to spare.
+  Frames at plus and minus 7.5/32 give a clean metric only 0.34 dB above
+  it, and random data at the same level reaches 4,155 in 10^7 lags. A gain
+  control that holds the total power constant lowers the symbols at low
+  Es/N0 (by 1 dB at 6 dB), and frames at 7.5/32 are then found in 77% of
+  trials at 10 dB and in 32% at 6 dB. The fix at the cause is a second
+  grid of 16 bins half-way between the present ones, formed from
+  neighbouring transform outputs as
+  ``M'(b) = ((XSI(b) - XSI(b+1))^2 + (XSQ(b) - XSQ(b+1))^2) >> 6``, with
+  ``b + 1`` taken modulo 16. These are accumulated like ``A(b)`` and join
+  the bin maximum, and a winner among them reports bin ``b``. In the model
+  (``detection.py --half-bins``) the lowest clean metric over the range
+  rises from 4,324 to 7,848, while random data reaches 2,500 in 1,807 lags
+  of 2*10^6 instead of 1,564, with the same largest value. It doubles the
+  squarers and accumulators of the bins unit and widens the bin maximum to
+  32 inputs, so it needs a decision on area before it is built.
+* At 6 dB Es/N0 the PLS code is wrong in about 2% of frames, because the
+  residual frequency comes from the two SOF halves alone (model, 71 of
+  3,600 frames, none with the true frequency,
+  ``python3 model/check_model.py --figures``). A better estimate needs the
+  pilot windows, which the decoder does not read.
+* The DVB-S2X header code rests on no reading of the standard's own text.
+  ``G7 = 0x90AC2DDD``, its bit order and the use of the most significant
+  code bit for it agree with several public implementations of the DVB-S2X
+  modulator, and the frame generator in ``model/`` uses the same rows, so
+  the model's own checks cannot find an error in them. Those
+  implementations disagree on one point: some turn the 64 PLS symbols of
+  codes 128 to 255 by a further +90 degrees against the SOF, citing
+  ETSI EN 302 307-2, clause 5.5.2, and others do not. If the standard turns
+  them, the decoder as specified decodes every such code wrongly, because
+  it reads the soft values in phase with the SOF.
+  Before tape-out the following must be checked against clause 5.5.2 of
+  both EN 302 307-1 and EN 302 307-2:
+
+  1. the 32-bit row for the most significant code bit, and that its bit
+     ``31 - i`` is sent in positions ``2i`` and ``2i + 1``,
+  2. which code bit selects that row and which one inverts the odd
+     positions,
+  3. whether the PLS symbols of codes 128 to 255 are turned against the
+     SOF, and by how much. If they are, the decoder must also try the
+     hypotheses with ``p7 = 1`` on soft values taken in quadrature,
+     ``(vQ(k) CI - vI(k) CQ) >>> 10`` or its negation, and the frame
+     generator must turn them as well.

@@ -7,6 +7,7 @@ import sys
 
 import numpy as np
 
+import detection
 import frames
 import fsync_model as model
 
@@ -145,6 +146,19 @@ def check_wrong_code(checker, rng):
                    judge(result, 19, 0.02, 0.5))
 
 
+def check_range(checker):
+    threshold = model.RESET_THRESHOLD if THRESHOLD is None else THRESHOLD
+    lowest, frequency, phase, _ = detection.clean_minimum()
+    tags = detection.stream_tags(frequency, phase, threshold)
+    problems = []
+    if lowest < threshold:
+        problems.append(f"clean lowest {lowest} at {frequency:+.6f} is under {threshold}")
+    if tags != [(0, lowest)]:
+        problems.append(f"worst frame tagged {tags}")
+    checker.report(f"clean frames over +-0.25 reach threshold {threshold} "
+                   f"(lowest {lowest} at {frequency:+.6f})", problems)
+
+
 def self_check(seed):
     rng = np.random.default_rng(seed)
     checker = Checker()
@@ -154,6 +168,7 @@ def self_check(seed):
     check_offsets(checker, rng, None)
     check_offsets(checker, rng, 10)
     check_wrong_code(checker, rng)
+    check_range(checker)
     print(f"{checker.passed} passed, {checker.failed} failed")
     return checker.failed == 0
 
@@ -173,24 +188,6 @@ def figure_clean_metrics(rng):
         print(f"  {name:8s}  {frequency:+.5f}  {tag.metric:6d}  {tag.seed.bin:+3d}  "
               f"{tag.seed.frequency:+6d}  {frequency * 65536:+6.0f}  "
               f"{phase_error(tag.seed, phase):+6.2f}")
-
-    print("Clean metric over the frequency range, steps of 1/2048")
-    sweep = []
-    for step in range(-512, 513):
-        frequency = step / 2048
-        frame = frames.make_frame(19, rng, length=model.LAG_SPAN)
-        placement = dict(frame=frame, start=0, frequency=frequency,
-                         phase=rng.uniform(-math.pi, math.pi))
-        sym_i, sym_q = frames.compose(model.LAG_SPAN, [placement], rng)
-        metric, _ = model.lag_metrics(sym_i, sym_q, 0, 1, 0)
-        sweep.append((int(metric[0]), frequency))
-    lowest = min(sweep)
-    print(f"  lowest {lowest[0]} at f {lowest[1]:+.5f}, largest {max(sweep)[0]}")
-    for threshold in (4000, 4500, 5000, 5500, 6000):
-        missed = sorted(abs(f) for metric, f in sweep if metric < threshold)
-        holes = ", ".join(f"{f:.4f}" for f in sorted(set(missed)))
-        print(f"  threshold {threshold}: {100 * (1 - len(missed) / len(sweep)):5.1f}% covered"
-              + (f", missed at |f| {holes}" if holes else ""))
 
 
 def figure_exact_frame():

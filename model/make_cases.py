@@ -8,6 +8,7 @@ import sys
 
 import numpy as np
 
+import detection
 import frames
 import fsync_model as model
 
@@ -30,6 +31,16 @@ EARLY_GAIN = 1.25
 SEARCH_FRAMES = ((0, 19, 2, 0.7), (120, 31, -3, 1.0), (400, 23, 5, 0.7), (521, 49, -1, 1.0),
                  (800, 133, 3, 1.0), (827, 73, -5, 1.0), (1100, 97, 1, 1.0), (1131, 17, -2, 1.0))
 SEARCH_TAGS = (120, 400, 521, 827, 1131)
+
+# Threshold case, (frequency, phase in 1/1024 turn, gain in 1/10,000). Clean frames at the
+# half-bin offsets next to +-0.25, where the metric is lowest, at their worst phase, and two
+# weaker frames whose metrics are the reset threshold and one less. The table comes from
+# threshold_table() (option --threshold-table).
+HALF_BIN = 7.5 / 32
+THRESHOLD_FRAMES = ((HALF_BIN, 918, 10000), (-HALF_BIN, 106, 10000), (HALF_BIN, 861, 9620),
+                    (HALF_BIN, 851, 9620))
+THRESHOLD_CODES = (31, 133, 73, 23)
+THRESHOLD_SPACING = 200
 
 
 def packet(n, threshold):
@@ -172,6 +183,22 @@ def rounding_table():
         best = max(sorted(options), key=lambda key: len(options[key] & left))
         table.append(best)
         left -= options[best]
+    return table
+
+
+def threshold_table():
+    """Worst phases at the half-bin offsets, and the weaker frames at the threshold edge."""
+    phases = 2 * np.pi * np.arange(detection.WORST_PHASES) / detection.WORST_PHASES
+    worst = detection.clean_metrics([HALF_BIN, -HALF_BIN], detection.WORST_PHASES).argmin(axis=1)
+    table = [(HALF_BIN, int(worst[0]), 10000), (-HALF_BIN, int(worst[1]), 10000)]
+    for target in (model.RESET_THRESHOLD, model.RESET_THRESHOLD - 1):
+        for gain in range(9999, 9000, -1):
+            metrics, _ = detection.row_metrics(*detection.framed(
+                np.full(len(phases), HALF_BIN), phases, gain=gain / 10000))
+            rows = np.flatnonzero(metrics == target)
+            if rows.size:
+                table.append((HALF_BIN, int(rows[0]), gain))
+                break
     return table
 
 
@@ -369,8 +396,25 @@ def rounding():
     return case
 
 
+def threshold():
+    case = Case("threshold", 13)
+    placements = [place(case.frame(19), 0, 3 / 32, case.random_carrier()[1])]
+    expect = [(0, 19)]
+    for k, ((frequency, phase_, gain), code) in enumerate(zip(THRESHOLD_FRAMES, THRESHOLD_CODES),
+                                                           start=1):
+        start = THRESHOLD_SPACING * k
+        placements.append(place(case.frame(code), start, frequency,
+                                2 * np.pi * phase_ / detection.WORST_PHASES, part="known",
+                                gain=gain / 10000))
+        if k < len(THRESHOLD_FRAMES):
+            expect.append((start, code))
+    last = THRESHOLD_SPACING * len(THRESHOLD_FRAMES)
+    case.stream(last + model.OUTPUT_DELAY + 60, placements, expect=expect)
+    return case
+
+
 CASES = (workload, offsets, phase, peaks, config, stalls, reset_sym, reset_rpt, report, startup,
-         search, rounding)
+         search, rounding, threshold)
 
 
 # Checks of the construction
@@ -426,6 +470,12 @@ def check_case(case, result):
         for bin_, phase_ in ROUNDING_FRAMES:
             if not twiddle_steps(bin_ / 32, [2 * np.pi * phase_ / ROUNDING_PHASES])[0]:
                 problems.append(f"frame at bin {bin_}, phase {phase_} is on no floor step")
+    if case.name == "threshold":
+        metrics = [int(result.metrics[0][0][THRESHOLD_SPACING * k]) for k in range(1, 5)]
+        lowest = detection.clean_minimum()[0]
+        if metrics != [lowest, lowest, model.RESET_THRESHOLD, model.RESET_THRESHOLD - 1]:
+            problems.append(f"metrics {metrics}, clean lowest {lowest}, "
+                            f"threshold {model.RESET_THRESHOLD}")
     return problems
 
 
@@ -491,10 +541,15 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, default=CASES_DIR)
     parser.add_argument("--rounding-table", action="store_true",
                         help="search the frames of the rounding case and print them")
+    parser.add_argument("--threshold-table", action="store_true",
+                        help="search the frames of the threshold case and print them")
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     args = parser.parse_args()
     if args.rounding_table:
         print(rounding_table())
+        return 0
+    if args.threshold_table:
+        print(threshold_table())
         return 0
     args.out.mkdir(parents=True, exist_ok=True)
 

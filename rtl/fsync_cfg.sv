@@ -30,7 +30,7 @@ module fsync_cfg #(
     18'h28785, 18'h10f8b, 18'h21f16, 18'h03ead, 18'h07d5a, 18'h0fab4
   };
 
-  localparam logic [19:0] RESET_THRESHOLD = 20'd5000;
+  localparam logic [19:0] RESET_THRESHOLD = 20'd4000;
   localparam logic [12:0] SWAP_SYMBOL = 13'd5993;
   localparam logic [10:0] PILOT_OFFSET = 11'd1440;
   localparam logic [10:0] PERIOD_LAST = 11'd1475;
