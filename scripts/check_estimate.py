@@ -40,10 +40,11 @@ def read_table(path, columns, names):
 
 
 def read_nets(folder):
-    rows = read_table(folder / "nets.tsv", ["net", "length_um", "estimated_ff", "extracted_ff"], 1)
+    """Long nets with the wire capacitance estimated and extracted, and the pins' own capacitance."""
+    rows = read_table(folder / "nets.tsv", ["net", "length_um", "estimated_ff", "extracted_ff", "pins_ff"], 1)
     if not rows:
         raise CheckError("no long nets in nets.tsv")
-    for name, _, _, extracted in rows:
+    for name, _, _, extracted, _ in rows:
         if extracted <= 0:
             raise CheckError(f"net {name} has no extracted capacitance")
     return rows
@@ -61,10 +62,15 @@ def read_paths(folder):
     return rows
 
 
-def capacitance_figures(nets):
-    estimated = sum(row[2] for row in nets)
-    extracted = sum(row[3] for row in nets)
-    close = sum(1 for row in nets if abs(row[2] - row[3]) <= NET_LIMIT * row[3])
+def capacitance_figures(nets, pins=True):
+    """Error of the total and share of nets within NET_LIMIT, on the net capacitance that the driver
+    sees: the wires and the pins on them. pins=False judges the wires alone."""
+    def load(row, column):
+        return row[column] + (row[4] if pins else 0.0)
+
+    estimated = sum(load(row, 2) for row in nets)
+    extracted = sum(load(row, 3) for row in nets)
+    close = sum(1 for row in nets if abs(load(row, 2) - load(row, 3)) <= NET_LIMIT * load(row, 3))
     return (estimated - extracted) / extracted, close / len(nets)
 
 
@@ -81,8 +87,11 @@ def judge(folder):
         ("estimate_net_cap", f"{100 * share:.1f}%", f"{100 * NET_SHARE:.0f}%", share >= NET_SHARE),
         ("estimate_path_delay", f"{100 * errors[worst]:+.1f}%", f"{100 * DELAY_LIMIT:.0f}%", inside == len(paths)),
     ]
-    print(f"estimate: {len(nets)} nets over 100 um, estimated {sum(row[2] for row in nets) / 1e3:.1f} pF, "
-          f"extracted {sum(row[3] for row in nets) / 1e3:.1f} pF")
+    wire_total, wire_share = capacitance_figures(nets, pins=False)
+    print(f"estimate: {len(nets)} nets over 100 um, wires estimated {sum(row[2] for row in nets) / 1e3:.1f} pF, "
+          f"extracted {sum(row[3] for row in nets) / 1e3:.1f} pF, pins {sum(row[4] for row in nets) / 1e3:.1f} pF")
+    print(f"estimate: wires alone, not judged: total {100 * wire_total:+.1f}%, "
+          f"nets within {100 * NET_LIMIT:.0f}% {100 * wire_share:.1f}%")
     print(f"estimate: total capacitance {100 * total:+.1f}%, limit {100 * TOTAL_LIMIT:.0f}%, "
           f"{'PASS' if results[0][3] else 'FAIL'}")
     print(f"estimate: nets within {100 * NET_LIMIT:.0f}% {100 * share:.1f}%, at least {100 * NET_SHARE:.0f}%, "
@@ -195,7 +204,8 @@ def fit(folder, values_path, corner, spef_path):
     factors, *_ = numpy.linalg.lstsq(parts / extracted[:, None], numpy.ones(len(names)), rcond=None)
     refitted = parts @ factors
     before = capacitance_figures(nets)
-    after = capacitance_figures([[name, 0.0, value, by_name[name][3]] for name, value in zip(names, refitted)])
+    after = capacitance_figures([[name, 0.0, value, by_name[name][3], by_name[name][4]]
+                                 for name, value in zip(names, refitted)])
 
     wired = [name for name in names if resistance.get(name.replace("\\", ""), 0.0) > 0]
     if len(wired) < len(names) * 0.99:

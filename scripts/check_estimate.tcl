@@ -104,12 +104,13 @@ set spef [check_read_extraction]
 puts "estimate: extraction $spef"
 
 set file [open $check_out/nets.tsv w]
-puts $file "net\tlength_um\testimated_ff\textracted_ff"
+puts $file "net\tlength_um\testimated_ff\textracted_ff\tpins_ff"
 foreach item $long_nets {
   lassign $item db_net net length
   set name [$db_net getName]
   set extracted [expr {[sta::Net_wire_capacitance $net $scene max] * 1e15}]
-  puts $file [format "%s\t%.2f\t%.4f\t%.4f" $name $length $estimated($name) $extracted]
+  set pins [expr {[sta::Net_pin_capacitance $net $scene max] * 1e15}]
+  puts $file [format "%s\t%.2f\t%.4f\t%.4f\t%.4f" $name $length $estimated($name) $extracted $pins]
 }
 close $file
 

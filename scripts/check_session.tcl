@@ -1,5 +1,7 @@
 # Session for the layout checks: one database at ss, func constraints, propagated clocks
 
+set check_scripts [file dirname [file normalize [info script]]]
+
 proc check_fail {message} {
   puts "check: FAIL $message"
   exit 1
@@ -57,20 +59,25 @@ proc check_read_extraction {} {
       check_fail "no parasitics $spef"
     }
   } else {
+    # The router's own extraction reads about 10% more capacitance than
+    # sign-off's, so the routed DEF beside the database is extracted in a
+    # plain OpenROAD session, as sign-off does.
     set spef $::check_out/extracted.spef
-    set file [open $::kit_tech_lef]
-    set lef [read $file]
-    close $file
-    foreach layer {mcon met1 via met2 via2 met3 via3 met4 via4 met5} {
-      if {![regexp "\nLAYER $layer\n(.*?)\nEND $layer" $lef -> block]
-          || ![regexp {\sRESISTANCE (RPERSQ )?([0-9.]+) ;} $block -> unit ohms]} {
-        check_fail "no resistance of $layer in $::kit_tech_lef"
-      }
-      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    set def [file rootname $::check_database].def
+    if {![file isfile $def]} {
+      check_fail "no DEF $def beside the database"
     }
-    define_process_corner -ext_model_index 0 max
-    extract_parasitics -ext_model_file $::env(CHECK_RULES)
-    write_spef $spef
+    set ::env(EXTRACT_TECH_LEF) $::kit_tech_lef
+    set ::env(EXTRACT_CELL_LEF) $::kit_cell_lef
+    set ::env(EXTRACT_MACRO_LEF) $::kit_sram_lef
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_RULES) $::env(CHECK_RULES)
+    set ::env(EXTRACT_SPEF) $spef
+    file delete -force $spef
+    if {[catch {exec openroad -exit -no_init [file join $::check_scripts extract_spef.tcl] \
+        >& $::check_out/extract.log} message] || ![file isfile $spef]} {
+      check_fail "extraction of $def failed, see $::check_out/extract.log"
+    }
   }
   read_spef $spef
 

@@ -19,17 +19,16 @@ RULE_INDEX = {"li1": 1, "met1": 2, "met2": 3, "met3": 4, "met4": 5, "met5": 6}
 RC_CORNERS = ["min", "nom", "max"]
 
 # Factors on each layer's resistance and capacitance, fitted to extraction
-# make check-estimate-fit found them on a trial route of the first full placement, extracted at max
-# by the router, over the nets longer than 100 um. On the flow's first route (make route) the estimate
-# after global routing then came to -0.5% of the extracted capacitance of its 7,185 long nets (+3.6%
-# before), 89.2% of them within 15% (83.1% before), and every one of the 200 worst setup paths within
-# 5% of its extracted delay, the worst at +3.0% (197 before, the worst at +5.9%). Against sign-off's
-# own extraction of that layout the same estimate is +4.1%, 76.9% and +4.6%.
+# make check-estimate-fit found them on a routed layout of the flow of commit 4efb014 (one transform
+# per cycle), against a plain OpenROAD extraction of its DEF at max,
+# which is how sign-off extracts and which reads about 10% less capacitance than the router's own. Over
+# the 6,537 nets longer than 100 um the estimate after global routing was +2.2% in total and 91.2% of
+# the nets within 15% (wires and pins) with the earlier factors, and -1.9% and 92.9% by the fit.
 LAYER_FIT = {
-    "met1": (0.979, 1.003),
-    "met2": (1.014, 1.014),
-    "met3": (0.907, 0.885),
-    "met4": (0.891, 1.050),
+    "met1": (1.003, 0.912),
+    "met2": (1.018, 0.976),
+    "met3": (0.912, 0.832),
+    "met4": (0.897, 1.052),
 }
 
 ANTENNA_GATE_AREA = 0.06
