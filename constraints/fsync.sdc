@@ -85,13 +85,12 @@ input_budget $rpt_clock $tester_budget [get_ports {scan_in[8]}]
 output_budget $rpt_clock $tester_budget [get_ports {scan_out[8]}]
 
 # Scan ports in func
-# scan_en is low in func, so scan_in reaches only the scan data pins of the
-# first chain flops, which no register then takes, and scan_out shows only
-# the last flop of each chain, which nobody reads. Their setup checks are
-# therefore dropped in func, and hold stays. make check-scan-ports shows on
-# the netlist that these ports reach nothing else.
+# Their setup checks are dropped in func and hold stays. make check-scan-ports
+# shows on the netlist that these ports reach nothing but the chains.
 if {$mode eq "func"} {
+  # scan_en is low in func, so scan_in reaches only the first flops' scan data pins, which no register takes
   set_false_path -setup -from [get_ports scan_in*]
+  # scan_out shows only the last flop of each chain, which nobody reads in func
   set_false_path -setup -to [get_ports scan_out*]
 }
 
