@@ -609,12 +609,33 @@ on met4, so the met4 straps stop at each macro's halo and only met5 crosses
 the macros, joining their met4 supply rails by via4. Signals use met1 to
 met4.
 
-The clock enters at the southwest corner. A trunk of clkbuf_16 repeaters
-about every millimetre runs to the centre of the channel, where the tree
-builder takes over with a skew bound. From the pin to the worst sink, a
-channel corner at the east end, the budget is about 1.3 ns to the centre,
-1.0 ns to the corner and 1.1 ns through a leaf-level clock gate and the last
-buffer, or 3.4 ns of the 3.8 ns limit.
+The clock enters at the southwest corner. A trunk of four clkinv_16
+inverters runs north to the channel's centre line and east along it to the
+centre of the core, 2,475 um in three segments of about 825 um on met3 and
+met4 at double width and spacing. A clock inverter switches a segment in
+about 0.25 ns at ss, against 0.37 ns for a clkbuf_16, so the trunk is built
+of inverters, and their number is even. The tree builder starts from the
+last inverter with a skew bound of 0.3 ns and clock inverters alone. Every
+clock gate of the netlist is copied to the leaves, once for each cluster of
+up to eight registers within 80 um, and the copy stands among them in place
+of a leaf buffer.
+
+.. table:: Clock budget from the pin to the latest sink, at ss with the late derate
+
+   ============================  =======  ===========================================
+   Segment                       Budget   Built at placement (estimate)
+   ============================  =======  ===========================================
+   pin and trunk to the centre   1.2 ns   1.16 ns, four inverters
+   tree to the leaf clusters     1.8 ns   1.84 ns, six levels
+   leaf clock gate copy          0.5 ns   0.48 ns
+   total                         3.5 ns   3.48 ns, 3.74 ns extracted on the route
+   ============================  =======  ===========================================
+
+The limit is 3.8 ns. A spine that forked along the channel to two or four
+sub-roots, so that the builder would need fewer levels, was built and
+measured: the builder balanced the sub-trees against each other and the
+latest sink came 0.4 ns (two) and 0.9 ns (four) later, so the single tree
+stays.
 
 Budgets
 -------
