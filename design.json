@@ -61,8 +61,7 @@
       "+test=report",
       "+test=startup",
       "+test=search",
-      "+test=rounding",
-      "+test=threshold"
+      "+test=rounding"
     ]
   },
   "spec": "doc/specification.rst",

@@ -106,6 +106,9 @@ ROUNDING_FRAMES = ((-7, 34), (-7, 260), (-7, 396), (-7, 724), (-5, 200), (-2, 11
 ROUNDING_BINS = (1, 2, 3, 5, 6, 7, -1, -2, -3, -5, -6, -7)
 ROUNDING_SPACING = 130
 ROUNDING_CODES = (19, 31, 133, 73, 17, 49, 97, 23)
+# The threshold frames follow the rounding frames in the rounding case, since sign-off takes
+# at most twelve bench runs.
+THRESHOLD_START = ROUNDING_SPACING * len(ROUNDING_FRAMES) + THRESHOLD_SPACING
 
 
 @functools.lru_cache(maxsize=None)
@@ -392,29 +395,21 @@ def rounding():
         placements.append(place(case.frame(code), start, bin_ / 32,
                                 2 * np.pi * phase_ / ROUNDING_PHASES, part="known"))
         expect.append((start, code))
-    case.stream(placements[-1]["start"] + model.OUTPUT_DELAY + 40, placements, expect=expect)
-    return case
 
-
-def threshold():
-    case = Case("threshold", 13)
-    placements = [place(case.frame(19), 0, 3 / 32, case.random_carrier()[1])]
-    expect = [(0, 19)]
-    for k, ((frequency, phase_, gain), code) in enumerate(zip(THRESHOLD_FRAMES, THRESHOLD_CODES),
-                                                           start=1):
-        start = THRESHOLD_SPACING * k
+    # The threshold frames follow, also without noise; the last, one under the threshold, is not tagged.
+    for k, ((frequency, phase_, gain), code) in enumerate(zip(THRESHOLD_FRAMES, THRESHOLD_CODES)):
+        start = THRESHOLD_START + THRESHOLD_SPACING * k
         placements.append(place(case.frame(code), start, frequency,
                                 2 * np.pi * phase_ / detection.WORST_PHASES, part="known",
                                 gain=gain / 10000))
-        if k < len(THRESHOLD_FRAMES):
+        if k < len(THRESHOLD_FRAMES) - 1:
             expect.append((start, code))
-    last = THRESHOLD_SPACING * len(THRESHOLD_FRAMES)
-    case.stream(last + model.OUTPUT_DELAY + 60, placements, expect=expect)
+    case.stream(placements[-1]["start"] + model.OUTPUT_DELAY + 60, placements, expect=expect)
     return case
 
 
 CASES = (workload, offsets, phase, peaks, config, stalls, reset_sym, reset_rpt, report, startup,
-         search, rounding, threshold)
+         search, rounding)
 
 
 # Checks of the construction
@@ -470,8 +465,9 @@ def check_case(case, result):
         for bin_, phase_ in ROUNDING_FRAMES:
             if not twiddle_steps(bin_ / 32, [2 * np.pi * phase_ / ROUNDING_PHASES])[0]:
                 problems.append(f"frame at bin {bin_}, phase {phase_} is on no floor step")
-    if case.name == "threshold":
-        metrics = [int(result.metrics[0][0][THRESHOLD_SPACING * k]) for k in range(1, 5)]
+    if case.name == "rounding":
+        starts = [THRESHOLD_START + THRESHOLD_SPACING * k for k in range(len(THRESHOLD_FRAMES))]
+        metrics = [int(result.metrics[0][0][start]) for start in starts]
         lowest = detection.clean_minimum()[0]
         if metrics != [lowest, lowest, model.RESET_THRESHOLD, model.RESET_THRESHOLD - 1]:
             problems.append(f"metrics {metrics}, clean lowest {lowest}, "

@@ -278,7 +278,7 @@ module fsync_tb;
     steady = !input_gaps && !output_stalls;
     if (!(test_name inside {"workload", "offsets", "phase", "peaks", "config", "stalls",
                             "reset_sym", "reset_rpt", "report", "startup", "search",
-                            "rounding", "threshold"})) begin
+                            "rounding"})) begin
       fail({"unknown test '", test_name, "'"});
       $finish;
     end else if (!(transform_cycles inside {1, 2})) begin
