@@ -42,6 +42,36 @@ THRESHOLD_FRAMES = ((HALF_BIN, 918, 10000), (-HALF_BIN, 106, 10000), (HALF_BIN, 
 THRESHOLD_CODES = (31, 133, 73, 23)
 THRESHOLD_SPACING = 200
 
+# Swap case. Each accepted packet changes the code index and the threshold, with a frame of
+# the old code index on the lag before its first lag and one of the new on its first lag.
+# The first packet raises the threshold above both metrics, so only the old threshold opens
+# a candidate on the lag before, and the frame on the first lag replaces it. The last one
+# lowers it below both, so only the new threshold opens one, on the first lag. The packet
+# between them completes one symbol before the first swap and must be dropped, and the
+# frame after it is found only with the first packet's values. Its words delay the first
+# swap by four slots, so only the last swap runs at full rate.
+# The frames on the lag before are added onto the ones after them. The last frame is
+# half-way between bins 7 and 8, so that its metric stays under the one before it while
+# its symbols are stronger, which keeps its header decoder clear of the other SOF.
+# Packets are (first lag, code index, threshold), frames (start, code, code index, offset
+# in bins, gain, part).
+SWAP_PACKETS = ((401, 90001, 16000), (401 + model.LAG_SPAN - 1, 7, 24000), (6560, 200003, 3000))
+SWAP_FRAMES = ((401, 133, 90001, -3, 0.78, "known"), (400, 23, 0, 2, 0.50, "add"),
+               (6400, 49, 90001, 4, 1.0, "known"),
+               (6560, 73, 200003, 7.5, 0.95, "known"), (6559, 17, 90001, 0, 0.50, "add"))
+SWAP_FLAGS = [0, 0, 1, 0, 0]
+SWAP_SEED = 14
+
+# Clean frames half-way between two bins of different halves of the transform, at a phase
+# where those bins tie for the metric, so the lower bin must win. At 3.5 bins the lower one
+# is in half B and at 1.5 in half A. (offset in bins, phase in 1/1024 turn), from
+# tie_table() (option --tie-table).
+TIE_OFFSETS = (3.5, 1.5)
+TIE_FRAMES = ((3.5, 17), (1.5, 935))
+TIE_CODES = (19, 31)
+TIE_FIRST = 20
+TIE_SPACING = 140
+
 
 def packet(n, threshold):
     return [(n >> 16) & 0x3, n & 0xFFFF, (threshold >> 16) & 0xF, threshold & 0xFFFF]
@@ -205,6 +235,26 @@ def threshold_table():
     return table
 
 
+def row_bins(sym_i, sym_q, n=0):
+    """A(b) of the lag whose windows are the columns of each row."""
+    return model.accumulate([model.window_magnitudes(window, rotation) for window, rotation
+                             in zip(detection.row_windows(sym_i, sym_q),
+                                    model.window_rotations(n))])
+
+
+def tie_table():
+    """First phase at each tie offset where the two bins beside it tie for the metric."""
+    phases = 2 * np.pi * np.arange(detection.WORST_PHASES) / detection.WORST_PHASES
+    table = []
+    for offset in TIE_OFFSETS:
+        low = int(np.floor(offset)) % 16
+        total = row_bins(*detection.framed(np.full(len(phases), offset / 32), phases))
+        rows = np.flatnonzero((total[:, low] == total[:, (low + 1) % 16])
+                              & (total[:, low] == total.max(axis=1)))
+        table.append((offset, int(rows[0]) if rows.size else None))
+    return table
+
+
 # Cases
 def workload():
     case = Case("workload", 1)
@@ -282,6 +332,7 @@ def config():
     }
     case.stream(18300 + model.OUTPUT_DELAY + 79, placements, esn0_db=15, words=words,
                 expect=[(start, code) for start, code, _, _ in layout])
+    swap_segment(case)
     return case
 
 
@@ -408,11 +459,173 @@ def rounding():
     return case
 
 
+def swap_segment(case):
+    """Second segment of the config case, after a reset: swaps at full rate and bin ties.
+
+    Its random data comes from a generator of its own, so the searched ties and metrics hold
+    whatever the first segment draws.
+    """
+    case.reset()
+    case.rng = np.random.default_rng(SWAP_SEED)
+    placements = []
+    expect = []
+    for k, ((offset, phase_), code) in enumerate(zip(TIE_FRAMES, TIE_CODES)):
+        start = TIE_FIRST + TIE_SPACING * k
+        placements.append(place(case.frame(code), start, offset / 32,
+                                2 * np.pi * phase_ / detection.WORST_PHASES, part="known"))
+        expect.append((start, code))
+    for start, code, n, offset, gain, part in SWAP_FRAMES:
+        placements.append(place(case.frame(code, n=n), start, offset / 32,
+                                case.random_carrier()[1], part=part, gain=gain))
+        if part == "known":
+            expect.append((start, code))
+    words = {first: packet(n, threshold) for first, n, threshold in SWAP_PACKETS}
+    case.stream(SWAP_PACKETS[-1][0] + model.OUTPUT_DELAY + 60, placements, words=words,
+                expect=expect)
+
+
 CASES = (workload, offsets, phase, peaks, config, stalls, reset_sym, reset_rpt, report, startup,
          search, rounding)
 
 
 # Checks of the construction
+def last_segment(records):
+    """Index of the first record after the last reset, and the records from there."""
+    first = max((k + 1 for k, record in enumerate(records) if record[0] == "reset"), default=0)
+    return first, records[first:]
+
+
+def case_symbols(case):
+    symbols = [record for record in last_segment(case.records)[1] if record[0] == "symbol"]
+    return (np.array([record[1] for record in symbols], dtype=np.int64),
+            np.array([record[2] for record in symbols], dtype=np.int64))
+
+
+def mixed_metric(sym_i, sym_q, lag, indices):
+    """Metric and bin of one lag whose pilot windows each take their own code index."""
+    rotations = [model.sof_rotations()] + [model.window_rotations(n)[p + 1]
+                                           for p, n in enumerate(indices)]
+    windows = model.line_windows(sym_i, sym_q, lag, 1)
+    total = model.accumulate([model.window_magnitudes(window, rotation)
+                              for window, rotation in zip(windows, rotations)])
+    return int(total.max()), int(total.argmax())
+
+
+def swap_faults(first, old, new):
+    """Lag fields of one swap taken a lag early or late.
+
+    A fault is (name, lag, code indices of P1 to P4, threshold), with one of the last two
+    None.
+    """
+    (old_n, old_threshold), (new_n, new_threshold) = old, new
+    return (("threshold a lag early", first - 1, None, new_threshold),
+            ("threshold a lag late", first, None, old_threshold),
+            ("blocks 1 to 3 a lag early", first - 1, (new_n, new_n, new_n, old_n), None),
+            ("block 4 a lag early", first - 1, (old_n, old_n, old_n, new_n), None),
+            ("blocks 1 to 3 a lag late", first, (old_n, old_n, old_n, new_n), None),
+            ("block 4 a lag late", first, (new_n, new_n, new_n, old_n), None))
+
+
+def closed_candidates(metrics, bins, thresholds):
+    closed, _ = model.peak_search(metrics, bins, thresholds)
+    return [(candidate.lag, candidate.metric, candidate.bin) for candidate in closed]
+
+
+def swap_lags(case, result):
+    """Lines on the lags that the config case's swap segment rests on, and the problems found."""
+    sym_i, sym_q = case_symbols(case)
+    segment = len(result.metrics) - 1
+    tags = [tag for tag in result.tags if tag.segment == segment]
+    metrics, bins = (values.copy() for values in result.metrics[segment])
+    lines, problems = [], []
+
+    # Settings in force, from the accepted packets
+    settings = [(0, model.RESET_CODE_INDEX, model.RESET_THRESHOLD),
+                SWAP_PACKETS[0], SWAP_PACKETS[2]]
+    thresholds = np.zeros(len(metrics), dtype=np.int64)
+    for first, _, threshold in settings:
+        thresholds[first:] = threshold
+    expected = closed_candidates(metrics, bins, thresholds)
+    if [lag for lag, _, _ in expected] != [tag.lag for tag in tags]:
+        problems.append(f"thresholds rebuilt give tags {expected}")
+
+    # Lags on both sides of each swap
+    lines.append("  lag  metric  bin  threshold  code index")
+    faults = {}
+    for (_, old_n, old_threshold), (first, new_n, new_threshold) in zip(settings, settings[1:]):
+        low, high = sorted((old_threshold, new_threshold))
+        for lag, n in ((first - 1, old_n), (first, new_n)):
+            lines.append(f"{lag:5d}  {metrics[lag]:6d}  {bins[lag]:3d}  {thresholds[lag]:9d}"
+                         f"  {n:10d}")
+            if not low < metrics[lag] < high:
+                problems.append(f"metric {metrics[lag]} of lag {lag} not between the thresholds")
+        for name, lag, indices, threshold in swap_faults(first, (old_n, old_threshold),
+                                                         (new_n, new_threshold)):
+            changed_metrics, changed_bins = metrics.copy(), bins.copy()
+            changed_thresholds = thresholds.copy()
+            if indices is None:
+                changed_thresholds[lag] = threshold
+            else:
+                changed_metrics[lag], changed_bins[lag] = mixed_metric(sym_i, sym_q, lag,
+                                                                       indices)
+            outcome = closed_candidates(changed_metrics, changed_bins, changed_thresholds)
+            faults.setdefault(name, []).append(outcome != expected)
+            lines.append(f"swap at {first}, {name}: tags {[tag[:2] for tag in outcome]}")
+    for name, changed in faults.items():
+        if not any(changed):
+            problems.append(f"{name} changes no tag")
+
+    # Dropped packet applied, in part or whole
+    dropped, n, threshold = SWAP_PACKETS[1]
+    following = SWAP_PACKETS[2][0]
+    applied = model.lag_metrics(sym_i, sym_q, dropped, following - dropped, n)
+    for name, parts in (("its threshold", (False, True)), ("its code index", (True, False)),
+                        ("both", (True, True))):
+        changed_metrics, changed_bins = metrics.copy(), bins.copy()
+        changed_thresholds = thresholds.copy()
+        if parts[0]:
+            changed_metrics[dropped:following], changed_bins[dropped:following] = applied
+        if parts[1]:
+            changed_thresholds[dropped:following] = threshold
+        outcome = closed_candidates(changed_metrics, changed_bins, changed_thresholds)
+        lines.append(f"packet dropped at {dropped}, {name} applied: "
+                     f"tags {[tag[:2] for tag in outcome]}")
+        if outcome == expected:
+            problems.append(f"dropped packet with {name} applied changes no tag")
+    first, records = last_segment(case.records)
+    drops = [index - first for index in result.drops[segment]]
+    symbols_before = [sum(1 for record in records[:index] if record[0] == "symbol")
+                      for index in drops]
+    if symbols_before != [dropped]:
+        problems.append(f"packets dropped after symbols {symbols_before}, not {dropped}")
+    reset = max(k for k, record in enumerate(result.rpt) if record[0] == "reset")
+    flags = [(record[1] >> 30) & 1 for record in result.rpt[reset + 1:] if record[0] == "word"]
+    if flags != SWAP_FLAGS:
+        problems.append(f"packet_dropped flags {flags}")
+
+    # Bin ties
+    for k, (offset, _) in enumerate(TIE_FRAMES):
+        start = TIE_FIRST + TIE_SPACING * k
+        total = model.lag_bins(sym_i, sym_q, start, 1, model.RESET_CODE_INDEX)[0]
+        low = int(np.floor(offset)) % 16
+        high = (low + 1) % 16
+        other = model.header_decoder(sym_i[start:start + model.HEADER_LENGTH],
+                                     sym_q[start:start + model.HEADER_LENGTH], high)
+        tag = next((tag for tag in tags if tag.lag == start), None)
+        third = int(np.sort(total)[-3])
+        lines.append(f"tie at {start}: A({low}) {total[low]}, A({high}) {total[high]}, "
+                     f"next {third}, seed bin {tag.seed.bin if tag else None}, "
+                     f"{other.bin} if bin {high} won")
+        if not total[low] == total[high] == total.max() or third == total.max():
+            problems.append(f"bins {low} and {high} of lag {start} do not tie for the metric")
+        if (low % 4 >= 2) == (high % 4 >= 2):
+            problems.append(f"bins {low} and {high} are in one half of the transform")
+        if tag is None or (tag.seed.bin, tag.seed.corr_i, tag.seed.corr_q, tag.seed.pls) == (
+                other.bin, other.corr_i, other.corr_q, other.pls):
+            problems.append(f"tie at {start} gives the same seed with either bin")
+    return lines, problems
+
+
 def check_case(case, result):
     found = [(tag.segment, tag.lag, tag.seed.pls) for tag in result.tags]
     problems = []
@@ -428,7 +641,8 @@ def check_case(case, result):
         if metrics[600] != metrics[700]:
             problems.append(f"equal peaks differ: {metrics[600]} and {metrics[700]}")
     if case.name == "config":
-        words = [word for kind, word in result.rpt if kind == "word"]
+        reset = next(k for k, record in enumerate(result.rpt) if record[0] == "reset")
+        words = [record[1] for record in result.rpt[:reset] if record[0] == "word"]
         flags = [(word >> 30) & 1 for word in words]
         if flags != [0, 1, 1, 0]:
             problems.append(f"packet_dropped flags {flags}")
@@ -472,6 +686,8 @@ def check_case(case, result):
         if metrics != [lowest, lowest, model.RESET_THRESHOLD, model.RESET_THRESHOLD - 1]:
             problems.append(f"metrics {metrics}, clean lowest {lowest}, "
                             f"threshold {model.RESET_THRESHOLD}")
+    if case.name == "config":
+        problems += swap_lags(case, result)[1]
     return problems
 
 
@@ -539,6 +755,10 @@ def main():
                         help="search the frames of the rounding case and print them")
     parser.add_argument("--threshold-table", action="store_true",
                         help="search the frames of the threshold case and print them")
+    parser.add_argument("--tie-table", action="store_true",
+                        help="search the bin ties of the config case and print them")
+    parser.add_argument("--swap-lags", action="store_true",
+                        help="print the metrics and thresholds that the config case's swaps rest on")
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     args = parser.parse_args()
     if args.rounding_table:
@@ -547,6 +767,14 @@ def main():
     if args.threshold_table:
         print(threshold_table())
         return 0
+    if args.tie_table:
+        print(tie_table())
+        return 0
+    if args.swap_lags:
+        case = config()
+        lines, problems = swap_lags(case, model.simulate(case.records))
+        print("\n".join(lines + [f"FAIL: {problem}" for problem in problems]))
+        return 1 if problems else 0
     args.out.mkdir(parents=True, exist_ok=True)
 
     failed = False
