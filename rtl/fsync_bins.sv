@@ -287,12 +287,12 @@ module fsync_bins #(
     end
 
     // Transform flags
-    window_flags: assert property (@(posedge clock) (transform_first || transform_last) |-> transform_valid);
+    window_flags: assert property (@(posedge clock) disable iff (!rst_n) (transform_first || transform_last) |-> transform_valid);
 
     // Metric in cycle 16, or 13 at two cycles per transform, two cycles after lag_start's.
     // A reset drops the lags in flight, and we check from the metric back to its lag_start.
     // verilator lint_off TICKCOUNT
-    metric_latency: assert property (@(posedge clock) metric_load |-> $past(lag_start, METRIC_CYCLE - 2));
+    metric_latency: assert property (@(posedge clock) disable iff (!rst_n) metric_load |-> $past(lag_start, METRIC_CYCLE - 2));
     // verilator lint_on TICKCOUNT
 
     latency_limit: assert property (@(posedge clock) METRIC_CYCLE <= 18);

@@ -87,7 +87,7 @@ module fsync_line #(
     end
   end
 
-  lag_spacing: assert property (@(posedge clock) shift |-> step == '0);
+  lag_spacing: assert property (@(posedge clock) disable iff (!rst_n) shift |-> step == '0);
 
   // Line schedule. Pair words of the windows start on an even symbol in odd
   // lags, or in even lags when the windows lead.
