@@ -3,12 +3,13 @@
 #
 #   tools/bench_poppy.sh [TEST...]
 #
-# SEED sets --seed (default 1); BENCH_FILES, BENCH_CASES and BENCH_ARGS act as in
-# tb/run_bench.sh.
+# SEED sets --seed (default 1); BENCH_FILES, BENCH_CASES, BENCH_ARGS and
+# BENCH_TRANSFORM_CYCLES act as in tb/run_bench.sh.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-work=build/bench/poppy
+setting=${BENCH_TRANSFORM_CYCLES:-}
+work=build/bench/poppy${setting:+-$setting}
 logs=$work/logs
 mkdir -p "$logs"
 models=$(tb/run_bench.sh --models-only | tail -1) || exit 2
@@ -21,7 +22,10 @@ bench=$(read_design "' '.join(d['bench']['files'])") || exit 2
 top=$(read_design "d['bench']['top']") || exit 2
 period=$(read_design "d['clocks'][0]['period_ns']") || exit 2
 mapfile -t runs < <(read_design "'\n'.join(d['bench']['plusargs'])")
-printf '%s\n' $models $rtl $bench > "$work/files.f"
+design_top=$(read_design "d['top']") || exit 2
+top_source=$(grep -lE "^\s*module\s+$design_top\b" $rtl | head -1)
+[ -n "$top_source" ] || { echo "FAIL: no module $design_top in $rtl"; exit 2; }
+printf '%s\n' ${setting:++define+BENCH_TRANSFORM_CYCLES=$setting} $models $rtl $bench > "$work/files.f"
 
 passed=0
 failed=0
@@ -36,13 +40,15 @@ for run in "${runs[@]}"; do
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   timeout 600 poppy sim -f "$work/files.f" --top "$top" --seed "${SEED:-1}" --timescale 1ns/1ps \
-    --threads 4 --build-threads 4 --cache "$work/cache" $run $cases ${BENCH_ARGS:-} +period_ns=$period > "$log" 2>&1
+    --threads 4 --build-threads 4 --cache "$work/cache" $run $cases +design_source=$top_source ${BENCH_ARGS:-} \
+    +period_ns=$period > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^poppy: \|^\s*$' "$log" | tail -1)
   if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qi 'BENCH FAIL\|error\|assertion' "$log"; then
     passed=$((passed + 1))
-    printf '%-16s pass %6.2f s\n' "$name" "$seconds"
+    printf '%-16s pass %6.2f s  %s\n' "$name" "$seconds" \
+      "$(grep -E '^FIGURE (transform_cycles|cycles_per_lag) ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')"
   else
     failed=$((failed + 1))
     printf '%-16s FAIL %6.2f s  exit %s\n' "$name" "$seconds" "$code"

@@ -30,6 +30,10 @@ period=$(read_design "d['clocks'][0]['period_ns']") || fail "design.json unread"
 mapfile -t runs < <(read_design "'\n'.join(d['bench']['plusargs'])")
 [ ${#runs[@]} -gt 0 ] || fail "design.json lists no runs"
 
+# The bench reads the transform setting from the file that holds the top module
+source_file=$(grep -lE '^module fsync( |\(|#|$)' $rtl | head -1)
+[ -n "$source_file" ] || fail "no file of the RTL list holds module fsync"
+
 # Run-time copy of the SRAM model without its access printout
 sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$sram" > "$out/sram.v"
 grep -q 'parameter VERBOSE = 0' "$out/sram.v" || fail "the SRAM model has no VERBOSE parameter"
@@ -45,7 +49,7 @@ for run in "${runs[@]}"; do
   # shellcheck disable=SC2086
   timeout 600 poppy sim -f "$out/files.f" --top "$top" --seed 1 --timescale 1ns/1ps \
     +define+FUNCTIONAL +define+UNIT_DELAY= --threads 4 --build-threads 4 --cache "$out/cache" \
-    $run +period_ns=$period > "$log" 2>&1
+    $run +period_ns=$period +design_source="$source_file" > "$log" 2>&1
   code=$?
   last=$(grep -v '^poppy: \|^\s*$\|^FIGURE control_samples' "$log" | tail -1)
   samples=$(sed -n 's/^FIGURE control_samples \([0-9]*\) \([0-9]*\) unknown \([0-9]*\)$/\1 \2 \3/p' "$log")
