@@ -125,6 +125,20 @@ read_constraints_on_tree
 puts "cts: scan_en tree of [llength $enable_nets] nets repaired without its case analysis"
 estimate_parasitics -placement
 report_stage cts_design
+
+# Repair on global routes
+# On the same endpoints the first global routes read up to 1.2 ns worse than
+# placement's estimate, and the extraction after routing read better again.
+# So the tree's repair already times global routes, with the routing stage's
+# layers and capacities, and hands the next stage what it will see.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+foreach {layer share} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route
+estimate_parasitics -global_routing
+report_stage cts_routes
+global_route -start_incremental
 repair_timing -setup -setup_margin $::kit_setup_margin(cts) -skip_pin_swap -skip_gate_cloning
 kit_repair_hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
 
@@ -132,11 +146,12 @@ kit_cell_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_route -end_incremental
 
 check_clock_cells [concat $::env(CTS_TRUNK_CLOCK) $::env(CTS_PORT_CLOCKS)]
 
 # Reports
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_stage cts
 report_clock_tree cts
 report_design_area
