@@ -32,15 +32,16 @@ $(LAYOUT_DIR)/images/%.png: $(LAYOUT_DIR)/%.def scripts/layout_image.tcl
 	  IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) openroad -exit -no_init scripts/layout_image.tcl \
 	  > $(LAYOUT_DIR)/logs/image_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/image_$*.log; exit 1; }
 
-# The whole sign-off from a clean checkout: every stage to the GDS and the
-# views, the sign-off command (about an hour) and the project's own checks on
-# sign-off's own extraction. Not run in CI. A failing sign-off still lets the
-# own checks run, and the target then fails.
+# The whole sign-off from a clean checkout: every stage to the GDS, the
+# sign-off command (about an hour), the project's own checks on sign-off's own
+# extraction, and the hand-off views. Not run in CI. A failing sign-off still
+# lets the rest run, and the target then fails.
 SIGNOFF_SPEF := build/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
 
 .PHONY: signoff
-signoff: final gds views
+signoff: final gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --record; status=$$?; \
 	  $(MAKE) own-checks CHECK_SPEF=$(SIGNOFF_SPEF) CHECK_DB=$(LAYOUT_DIR)/final.odb || status=1; \
 	  $(MAKE) report-paths CHECK_SPEF=$(SIGNOFF_SPEF) CHECK_DB=$(LAYOUT_DIR)/final.odb || status=1; \
+	  $(MAKE) views || status=1; \
 	  exit $$status

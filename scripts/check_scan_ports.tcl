@@ -28,6 +28,10 @@ proc scan_loads {net} {
         continue
       }
       set inst [$iterm getInst]
+      if {[string match *__diode_* [[$inst getMaster] getName]]} {
+        # antenna diodes load a net but take nothing from it
+        continue
+      }
       if {[scan_passing $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

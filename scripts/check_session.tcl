@@ -61,14 +61,14 @@ proc check_read_extraction {} {
   } else {
     # The router's own extraction reads about 10% more capacitance than
     # sign-off's, so the routed DEF beside the database is extracted in a
-    # plain OpenROAD session, as sign-off does.
+    # plain OpenROAD session with the flow platform's LEFs, as sign-off does.
     set spef $::check_out/extracted.spef
     set def [file rootname $::check_database].def
     if {![file isfile $def]} {
       check_fail "no DEF $def beside the database"
     }
-    set ::env(EXTRACT_TECH_LEF) $::kit_tech_lef
-    set ::env(EXTRACT_CELL_LEF) $::kit_cell_lef
+    set ::env(EXTRACT_TECH_LEF) $::env(CHECK_TECH_LEF)
+    set ::env(EXTRACT_CELL_LEF) $::env(CHECK_CELL_LEF)
     set ::env(EXTRACT_MACRO_LEF) $::kit_sram_lef
     set ::env(EXTRACT_DEF) $def
     set ::env(EXTRACT_RULES) $::env(CHECK_RULES)

@@ -11,7 +11,7 @@ CHECK_SPEF ?=
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 CHECK_TIMEOUT := timeout 1800
 
-export CHECK_THREADS CHECK_RULES CHECK_SPEF
+export CHECK_THREADS CHECK_RULES CHECK_SPEF CHECK_TECH_LEF CHECK_CELL_LEF
 
 # $(call layout_check,NAME,SCRIPT)
 define layout_check

@@ -10,20 +10,28 @@ if {[llength [check_routed_nets]] > 0} {
 }
 puts "paths: [file tail $check_database], parasitics $parasitics"
 
-proc register_pins {pattern} {
-  set pins [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "direction == input"]
-  if {![llength $pins]} {
-    check_fail "no cells match $pattern"
+# Register cells of the first pattern that matches; the two transform settings name them apart
+proc register_cells {patterns} {
+  foreach pattern $patterns {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells]} {
+      return $cells
+    }
   }
-  return $pins
+  check_fail "no cells match any of $patterns"
+}
+
+proc register_pins {patterns} {
+  return [get_pins -of_objects [register_cells $patterns] -filter "direction == input"]
 }
 
 set srams [get_cells -filter "ref_name == $::kit_sram"]
 set groups [list \
-  "window selection into the transform" [list -to [register_pins u_fft16.input_*]] \
-  "constant multipliers" [list -to [register_pins u_fft16.twiddle*]] \
+  "window selection into the transform" [list -to [register_pins {u_fft16.input_*}]] \
+  "constant multipliers" [list -to [register_pins {u_fft16.twiddle* u_fft16.halves.twiddle*}]] \
   "SRAM read data" [list -from $srams] \
-  "accumulator loop" [list -from [get_cells u_bins.accumulator*] -to [register_pins u_bins.accumulator*]] \
+  "accumulator loop" [list -from [register_cells {u_bins.accumulator* u_bins.rotating.*er*}] \
+    -to [register_pins {u_bins.accumulator* u_bins.rotating.*er*}]] \
   "in_* inputs" [list -from [get_ports -filter "direction == input" in_*]] \
   "in_ready output" [list -to [get_ports in_ready]] \
   "out_ready input" [list -from [get_ports out_ready]] \

@@ -40,6 +40,8 @@ SCAN_EN_FANOUT = 24
 SCAN_EN_BUFFER = sky130_fd_sc_hd__buf_4
 SCAN_EN_TRUNK_BUFFER = sky130_fd_sc_hd__buf_16
 SCAN_OUT_BUFFER = sky130_fd_sc_hd__buf_2
+# inputs that the placer leaves unbuffered
+PORT_BUFFER = sky130_fd_sc_hd__buf_4
 
 # place
 KIT_CORNERS = ss
@@ -56,25 +58,28 @@ HOLD_CORNER = ff
 HOLD_MARGIN = 0.1
 
 # clock tree
-# The clk_sym trunk runs from its pin to the channel's centre with a clock
-# inverter at most every 900 um, on double-width met3 and met4, and the tree
-# builder starts there. A spine to two or four sub-roots along the channel
-# (CTS_SPINE_LEVELS 1 or 2) made the latest sink 0.4 and 0.9 ns later at
-# placement, so it is not used. Leaf copies of the clock gates drive at most
-# eight registers within 80 um: sixteen within 100 um made the tree 0.4 ns
-# deeper.
+# The clk_sym trunk runs from its pin to the channel's centre in two segments
+# of about 1.2 mm on double-width met3 and met4, each driven by a clkinv_16,
+# with a clkbuf_16 at the pin so that the tap sees the pin's edge. The tree
+# builder starts there. Latest sink at the clock stage, two cycles per
+# transform: three segments of inverters 3.74 ns, two 3.70 ns; a spine to two
+# sub-roots along the channel 3.91 ns; tap trees of clock inverters alone
+# 4.13 ns (0.05 ns better at one cycle per transform, so the choice follows
+# the netlist). Leaf copies of the clock gates drive at most six registers
+# within 60 um: 3.51 ns, against 3.70 ns with eight within 80 um and 3.56 ns
+# with four within 50 um; a slew aim of 0.15 ns gave 3.57 ns with eight and
+# 3.64 ns with six.
 CTS_TRUNK_CLOCK = clk_sym
 CTS_TRUNK_INVERTER = sky130_fd_sc_hd__clkinv_16
 CTS_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
-CTS_TRUNK_SPACING = 900
+CTS_TRUNK_SPACING = 1300
 CTS_TRUNK_LAYERS = met3:met4
 CTS_SPINE_LEVELS = 0
 CTS_PORT_CLOCKS = clk_rpt
 CTS_MAX_SKEW = 0.3
-# Tap trees of clock inverters alone came 0.05 ns earlier than with buffers.
-CTS_TREE_CELLS = inverters
-CTS_GATE_SINKS = 8
-CTS_GATE_SPAN = 80
+CTS_TREE_CELLS = all
+CTS_GATE_SINKS = 6
+CTS_GATE_SPAN = 60
 
 # route
 CLOCK_ROUTING_LAYERS = met3-met4
@@ -92,6 +97,11 @@ EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.
 ECO_ANTENNA_MARGIN = 10
 ECO_ANTENNA_ROUNDS = 3
 ECO_PIN_BUFFER = sky130_fd_sc_hd__buf_4
+# The ECO's antenna check and the own checks' extraction read the flow
+# platform's LEFs, as sign-off does. With the kit's own LEFs the antenna check
+# found 1 of the 22 nets that sign-off found on the same layout.
+CHECK_TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CHECK_CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 # gds
 # KLayout's Python, and the technology file with the DEF layer map of the

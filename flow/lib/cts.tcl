@@ -38,6 +38,9 @@ if {[info exists ::env(CTS_TREE_CELLS)] && $::env(CTS_TREE_CELLS) eq "inverters"
 set tree_options [list -buf_list [concat $::kit_clock_buffers $::kit_clock_inverters] \
   -root_buf $::kit_clock_root -max_skew $::env(CTS_MAX_SKEW)]
 set tap_options [list -buf_list $tree_cells -root_buf $::kit_clock_root -max_skew $::env(CTS_MAX_SKEW)]
+if {[info exists ::env(CTS_MAX_SLEW)] && $::env(CTS_MAX_SLEW) ne ""} {
+  lappend tap_options -max_slew $::env(CTS_MAX_SLEW)
+}
 
 # The builder sizes its cells among all buffers unless the others are barred.
 set other_buffers {}
@@ -100,10 +103,8 @@ estimate_parasitics -placement
 report_stage cts_tree
 
 # scan_en tree
-# scan_en is constant in both modes, so repairs see no edge on its tree and
-# leave its slews alone, while sign-off holds its pins to the slew limit all
-# the same: 12,387 pins were over it. The tree is repaired once with the case
-# analysis lifted, and free of its dont_touch, together with the other nets.
+# The scan_en tree is freed of its dont_touch, and repaired with the other
+# nets and the test controls' logic (repair_test_controls).
 set enable_nets [list [[$block findBTerm scan_en] getNet]]
 for {set index 0} {$index < [llength $enable_nets]} {incr index} {
   set net [lindex $enable_nets $index]
@@ -116,12 +117,7 @@ for {set index 0} {$index < [llength $enable_nets]} {incr index} {
     }
   }
 }
-foreach mode $::env(MODES) {
-  set_mode $mode
-  unset_case_analysis [get_ports scan_en]
-}
-repair_design
-read_constraints_on_tree
+repair_test_controls
 puts "cts: scan_en tree of [llength $enable_nets] nets repaired without its case analysis"
 estimate_parasitics -placement
 report_stage cts_design
@@ -141,6 +137,7 @@ report_stage cts_routes
 global_route -start_incremental
 repair_timing -setup -setup_margin $::kit_setup_margin(cts) -skip_pin_swap -skip_gate_cloning
 kit_repair_hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+repair_test_controls
 
 kit_cell_padding
 detailed_placement

@@ -42,17 +42,31 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::kit_setup_margin(detailed_route) -skip_pin_swap -skip_gate_cloning
 kit_repair_hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+repair_test_controls
 
 # Antennas
-# The router's check passes some long met4 runs into small gates that
-# sign-off's check fails by up to 6%. Every gate pin whose ratio on some layer
-# comes within ECO_ANTENNA_MARGIN percent of its limit is repaired here: a
-# diode beside the gate, or a buffer beside an SRAM pin.
+# The router's own check read the met4 ratios of long nets into small gates
+# 3 to 8 times lower than sign-off's (the read-data nets of the SRAMs among
+# them), so the layout is checked as sign-off checks it: the routed DEF in a
+# plain OpenROAD session with the flow platform's LEFs. Every gate pin whose ratio on some layer comes
+# within ECO_ANTENNA_MARGIN percent of its limit is repaired here: a diode
+# beside the gate, or a buffer beside an SRAM pin.
 # A clock net takes a diode only where it breaks the rule itself, since its
 # nets should carry clock cells alone, and a pin that an earlier round
 # repaired is not taken again.
 proc eco_antenna_pins {report margin done} {
-  check_antennas -verbose -report_file $report
+  set def [file rootname $report].def
+  write_def $def
+  set ::env(ANTENNA_TECH_LEF) $::env(CHECK_TECH_LEF)
+  set ::env(ANTENNA_CELL_LEF) $::env(CHECK_CELL_LEF)
+  set ::env(ANTENNA_MACRO_LEF) $::kit_sram_lef
+  set ::env(ANTENNA_DEF) $def
+  set ::env(ANTENNA_REPORT) $report
+  file delete -force $report
+  exec openroad -exit -no_init [file join $::env(FLOW_DIR) antenna_check.tcl] >& [file rootname $report].log
+  if {![file isfile $report]} {
+    error "eco: the antenna check wrote no report, see [file rootname $report].log"
+  }
   set block [ord::get_db_block]
   set share [expr {1.0 - $margin / 100.0}]
   set pins {}
@@ -173,8 +187,8 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-set antennas [check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt]
-puts "eco: $antennas antenna violations"
+set antennas [llength [eco_antenna_pins $::env(REPORTS)/eco_antennas.rpt 0 {}]]
+puts "eco: $antennas gate pins over an antenna limit"
 
 check_clock_cells [concat $::env(CTS_TRUNK_CLOCK) $::env(CTS_PORT_CLOCKS)]
 

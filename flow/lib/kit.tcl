@@ -99,15 +99,16 @@ proc kit_cell_padding {} {
 set kit_clock_root sky130_fd_sc_hd__clkbuf_16
 
 # Setup margins by stage, in ns
-# Each stage repairs to this slack, to cover what the next stage takes from it: the clock tree's skew
-# after placement, detours after the tree, and the move from estimated to extracted wires after global
-# routing. These are first estimates. Beside each is the fall of the worst func slack that
-# make check-margins measured on the first routed run (make route), from the stage's last report to
-# the next stage's first. The cts_tree report comes before repair_design, so its fall is no skew figure.
-set kit_setup_margin(place) 0.30 ;# place +0.518 to cts_tree -14.107 ns, a fall of 14.625 ns
-set kit_setup_margin(cts) 0.20 ;# cts +0.018 to grt_first -0.711 ns, a fall of 0.729 ns
-set kit_setup_margin(global_route) 0.10 ;# global_route +0.159 to detailed_route +0.118 ns, a fall of 0.041 ns
-set kit_setup_margin(detailed_route) 0.0 ;# no sign-off run on the routed layout yet
+# Each stage repairs to this slack, so that the next stage starts with it in hand. make check-margins
+# follows the 200 worst func endpoints of a stage's last report into the next stage's first report
+# (after the new stage's slew repair) and measures the fall of their worst slack; after the last stage
+# the fall is taken to sign-off's worst func slack. Beside each margin is the fall measured on the
+# routed layout of commit 028b0b1's flow, two cycles per transform, with the clock stage's repair
+# on global routes. A negative fall is a gain.
+set kit_setup_margin(place) 0.30 ;# place +0.701 to cts_design +0.541 ns, a fall of 0.160 ns
+set kit_setup_margin(cts) 0.20 ;# cts +0.385 to grt_design +0.376 ns, a fall of 0.009 ns
+set kit_setup_margin(global_route) 0.10 ;# global_route +0.376 to detailed_route +0.612 ns, a gain of 0.236 ns
+set kit_setup_margin(detailed_route) 0.0 ;# eco +0.612 to sign-off +0.713 ns, a gain of 0.101 ns
 
 # Hold repair with delay cells alone
 proc kit_repair_hold {args} {

@@ -75,6 +75,33 @@ if {$step eq "global"} {
   unset_dont_touch $scan_enable
   scan_buffer_enable
   buffer_ports
+
+  # Port buffers
+  # Later repairs took the buffer off an input that drives logic itself
+  # (in_tag, into two gates), and sign-off wants a buffer at every port that
+  # switches. Every input but the clocks and scan_en, which has a tree of its
+  # own, gets a PORT_BUFFER that repairs keep.
+  set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+  set clock_ports [concat $::env(CTS_TRUNK_CLOCK) $::env(CTS_PORT_CLOCKS) scan_en]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    set buffer NULL
+    if {[llength $loads] == 1 && [regexp {__buf_[0-9]+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set buffer [[lindex $loads 0] getInst]
+      $buffer swapMaster $port_buffer
+    } else {
+      set name [regsub -all {[][]} [$bterm getName] _]
+      insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered
+      set buffer [[lindex [$net getITerms] 0] getInst]
+      puts "place: [$bterm getName] gets a buffer"
+    }
+    $buffer setDoNotTouch 1
+  }
   global_connect
 
   # Placement with the chains

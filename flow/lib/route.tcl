@@ -32,6 +32,7 @@ if {$step eq "global"} {
   report_stage grt_design
   repair_timing -setup -setup_margin $::kit_setup_margin(global_route) -skip_pin_swap -skip_gate_cloning
   kit_repair_hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+  repair_test_controls
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS)/grt_congestion_repaired.rpt
 

@@ -38,6 +38,22 @@ proc read_constraints_on_tree {} {
   set_mode [lindex $::env(MODES) 0]
 }
 
+# Slews on the test controls
+# scan_en and test_mode are constant in both modes, so repairs see no edge on
+# their nets, nor on the logic behind them, and leave those slews alone, while
+# sign-off holds every pin to the slew limit. Timing repairs also rebuffer
+# that logic (a scan_en inverter that feeds clock gates' SCE pins was left
+# with a 2.1 ns edge). Every stage that repairs therefore repairs once more
+# with the case analysis lifted, and then reads the constraints again.
+proc repair_test_controls {} {
+  foreach mode $::env(MODES) {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  repair_design
+  read_constraints_on_tree
+}
+
 # Stage reports
 # One line for each mode with setup at the setup corner, then one with hold
 # at the hold corner; the worst paths of each go to files of their own.
