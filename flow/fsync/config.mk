@@ -2,7 +2,7 @@
 
 DESIGN = fsync
 PLATFORM = sky130hd
-THREADS = 8
+THREADS = 12
 
 # floorplan
 SITE = unithd
