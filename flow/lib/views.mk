@@ -16,7 +16,7 @@ VIEW_ABSTRACT := $(VIEWS_DIR)/$(DESIGN).lef
 VIEW_PARASITICS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEW_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 VIEW_CONSTRAINTS := $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
-VIEW_INPUTS := $(VIEWS_DB) $(FLOW_DIR)/views.tcl $(KIT_TCL) $(KIT_VALUES)
+VIEW_INPUTS := $(VIEWS_DB) $(FLOW_DIR)/views.tcl scripts/extract_spef.tcl $(KIT_TCL) $(KIT_VALUES)
 
 # $(call run_view,LOG,STEP[,ENVIRONMENT])
 define run_view

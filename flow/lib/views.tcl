@@ -245,29 +245,28 @@ if {$step eq "netlist"} {
   close $file
 
 } elseif {$step eq "parasitics"} {
-  # The set-up's wire values have been written into the database's layers, so
-  # the resistances of the technology LEF are put back before extraction.
-  set file [open $::kit_tech_lef]
-  set lef [read $file]
-  close $file
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] ni {ROUTING CUT}} {
-      continue
-    }
-    set name [$layer getName]
-    if {[regexp "\nLAYER $name\n(.*?)\nEND $name" $lef -> body]
-        && [regexp {\sRESISTANCE (RPERSQ )?([0-9.eE+-]+) ;} $body -> unit ohms]} {
-      $layer setResistance $ohms
-    }
+  # The router's own extraction reads about 10% more capacitance than
+  # sign-off's, so the routed DEF is extracted in a plain OpenROAD session
+  # with the flow platform's LEFs, as sign-off does.
+  set def [file rootname $::env(VIEWS_DB)].def
+  if {![file isfile $def]} {
+    error "views: no DEF $def beside the database"
   }
-
   set totals [open $check_dir/parasitics.txt w]
   foreach corner [list $::env(SETUP_CORNER) $::env(HOLD_CORNER)] {
     set rc [lindex [dict get $::kit_corner_views $corner] 1]
-    define_process_corner -ext_model_index 0 $rc
-    extract_parasitics -ext_model_file [format $::env(EXTRACTION_RULES) $rc]
     set spef $out/${design}_$corner.spef
-    write_spef $spef
+    set ::env(EXTRACT_TECH_LEF) $::env(CHECK_TECH_LEF)
+    set ::env(EXTRACT_CELL_LEF) $::env(CHECK_CELL_LEF)
+    set ::env(EXTRACT_MACRO_LEF) $::kit_sram_lef
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_RULES) [format $::env(EXTRACTION_RULES) $rc]
+    set ::env(EXTRACT_SPEF) $spef
+    file delete -force $spef
+    exec openroad -exit -no_init scripts/extract_spef.tcl >& $check_dir/extract_$corner.log
+    if {![file isfile $spef]} {
+      error "views: extraction of $corner wrote no SPEF, see $check_dir/extract_$corner.log"
+    }
 
     # Total net capacitance, to hold against sign-off's own extraction
     set nets 0
