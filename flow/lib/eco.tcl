@@ -52,8 +52,8 @@ repair_test_controls
 # within ECO_ANTENNA_MARGIN percent of its limit is repaired here: a diode
 # beside the gate, or a buffer beside an SRAM pin.
 # A clock net takes a diode only where it breaks the rule itself, since its
-# nets should carry clock cells alone, and a pin that an earlier round
-# repaired is not taken again.
+# nets should carry clock cells alone. A pin that an earlier round repaired
+# is taken again only where it still breaks the rule.
 proc eco_antenna_pins {report margin done} {
   set def [file rootname $report].def
   write_def $def
@@ -87,9 +87,9 @@ proc eco_antenna_pins {report margin done} {
     } elseif {[regexp {^\s+Partial area ratio:\s+(\S+)} $line -> value]} {
       set partial $value
     } elseif {[regexp {^\s+Required ratio:\s+(\S+) \((Gate|Side) area\)} $line -> required]} {
-      set limit [expr {$clock_net ? $required : $required * $share}]
+      set limit [expr {$clock_net || $pin_name in $done ? $required : $required * $share}]
       if {$required > 0 && $partial ne "" && $partial > $limit && $pin_name ne ""
-          && $pin_name ni $pins && $pin_name ni $done} {
+          && $pin_name ni $pins} {
         lappend pins $pin_name
       }
       set partial ""
@@ -101,7 +101,7 @@ proc eco_antenna_pins {report margin done} {
 
 # Puts a diode beside each named gate pin, or a buffer beside an SRAM pin,
 # and returns their count
-proc eco_fix_antennas {pins round} {
+proc eco_fix_antennas {pins round repaired} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
   set count 0
@@ -121,8 +121,11 @@ proc eco_fix_antennas {pins round} {
 
     # An SRAM pin lies on met4, so the wire that breaks the rule joins it on
     # met4, and sign-off counts no diode's gate there. A buffer beside the pin
-    # takes that wire instead, and leaves the pin only a short stub.
-    if {[[$inst getMaster] isBlock]} {
+    # takes that wire instead, and leaves the pin only a short stub. A gate
+    # that still breaks the rule with a diode gets the same: a diode adds
+    # about 170 to the allowed met4 side-area ratio, and long met4 runs into
+    # small gates were over it by up to 1,150.
+    if {[[$inst getMaster] isBlock] || $pin_name in $repaired} {
       set unit [$block getDbUnitsPerMicron]
       insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::env(ECO_PIN_BUFFER) \
         -buffer_name eco_pin_buffer -net_name eco_pin_net \
@@ -165,7 +168,7 @@ proc eco_reroute {before name} {
 
 set antenna_pins [eco_antenna_pins $::env(REPORTS)/eco_antennas_start.rpt $::env(ECO_ANTENNA_MARGIN) {}]
 puts "eco: [llength $antenna_pins] gate pins within $::env(ECO_ANTENNA_MARGIN)% of an antenna limit"
-eco_fix_antennas $antenna_pins 0
+eco_fix_antennas $antenna_pins 0 {}
 set repaired $antenna_pins
 eco_reroute $before eco
 
@@ -178,7 +181,7 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   }
   set before [net_signatures $block]
   global_route -start_incremental
-  eco_fix_antennas $antenna_pins $round
+  eco_fix_antennas $antenna_pins $round $repaired
   lappend repaired {*}$antenna_pins
   eco_reroute $before eco_$round
 }
