@@ -94,16 +94,16 @@ symbol.
    ==  ================================================================  ========  ===============================================  ==========================================
    1   At full rate the metric of the lag before a packet's first lag    medium    The threshold, the lag number and the judge      specification (Latency); the RTL takes the
        arrives after the 5,994th symbol, so the text let the new                   flag are taken at cycle 2 of the lag and travel  fields at lag start (``fsync_bins``);
-       threshold judge it, and with an input gap the old one did.                  with it, so the new threshold starts exactly     bench run ``config2``
+       threshold judge it, and with an input gap the old one did.                  with it, so the new threshold starts exactly     bench run ``config``
                                                                                    with the first lag after the packet.
    2   After a reset, lag -1 (holding an unwritten SRAM word) has its    medium    The first lag judged is lag 0, by the flag       specification (Latency); bench run
        metric after the 5,994th symbol at full rate, and "the search               taken with the lag, not by the fill count at     ``startup`` and the four-state run
        starts once 5,994 symbols are in" admitted it.                              metric time.
    3   A second packet between the 5,993rd and 5,994th symbols: with     low       A packet waits until its last swap, so the       specification (Pipeline); bench run
-       blocks 1 to 3 swapped a symbol early, whether the first still               second is discarded and flagged.                 ``config2``
+       blocks 1 to 3 swapped a symbol early, whether the first still               second is discarded and flagged.                 ``config``
        waited was undefined.
    4   Segment spans and the swap time were given for one transform per  low       Segment A spans 1,439 symbols and D 1,659 at     specification (Memories, Budgets)
        cycle only.                                                                 two cycles; both fit their rings.
    5   With the sums split over two banks, a maximum that reduced each   low       The maximum compares the sums in bin order,      specification (Pipeline); bench run
-       bank first could give a tie between bins 2 and 4 to bin 4.                  whichever bank holds them.                       ``config2``
+       bank first could give a tie between bins 2 and 4 to bin 4.                  whichever bank holds them.                       ``config``
    ==  ================================================================  ========  ===============================================  ==========================================

@@ -609,33 +609,33 @@ on met4, so the met4 straps stop at each macro's halo and only met5 crosses
 the macros, joining their met4 supply rails by via4. Signals use met1 to
 met4.
 
-The clock enters at the southwest corner. A trunk of four clkinv_16
-inverters runs north to the channel's centre line and east along it to the
-centre of the core, 2,475 um in three segments of about 825 um on met3 and
-met4 at double width and spacing. A clock inverter switches a segment in
-about 0.25 ns at ss, against 0.37 ns for a clkbuf_16, so the trunk is built
-of inverters, and their number is even. The tree builder starts from the
-last inverter with a skew bound of 0.3 ns and clock inverters alone. Every
-clock gate of the netlist is copied to the leaves, once for each cluster of
-up to eight registers within 80 um, and the copy stands among them in place
-of a leaf buffer.
+The clock enters at the southwest corner. A clkbuf_16 at the pin drives
+the trunk, which runs north to the channel's centre line and east along it
+to the centre of the core, 2,450 um in two segments of about 1.2 mm on met3
+and met4 at double width and spacing, each driven by a clkinv_16. A clock
+inverter switches such a segment in about 0.37 ns at ss, where a clock
+buffer at the same spacing needed more stages, and the buffer at the pin
+keeps the number of inversions even. The tree builder starts from the last
+inverter with a skew bound of 0.3 ns. Every clock gate of the netlist is
+copied to the leaves, once for each cluster of up to six registers within
+60 um, and the copy stands among them in place of a leaf buffer.
 
 .. table:: Clock budget from the pin to the latest sink, at ss with the late derate
 
    ============================  =======  ===========================================
-   Segment                       Budget   Built at placement (estimate)
+   Segment                       Budget   Release 1.0, sign-off's extraction
    ============================  =======  ===========================================
-   pin and trunk to the centre   1.2 ns   1.16 ns, four inverters
-   tree to the leaf clusters     1.8 ns   1.84 ns, six levels
-   leaf clock gate copy          0.5 ns   0.48 ns
-   total                         3.5 ns   3.48 ns, 3.74 ns extracted on the route
+   pin and trunk to the centre   1.3 ns   1.22 ns, a buffer and two inverters
+   tree to the leaf clusters     1.9 ns   1.88 ns, six levels
+   leaf clock gate copy          0.5 ns   0.51 ns
+   total                         3.7 ns   3.61 ns, against the limit of 3.8 ns
    ============================  =======  ===========================================
 
-The limit is 3.8 ns. A spine that forked along the channel to two or four
-sub-roots, so that the builder would need fewer levels, was built and
-measured: the builder balanced the sub-trees against each other and the
-latest sink came 0.4 ns (two) and 0.9 ns (four) later, so the single tree
-stays.
+A spine that forked along the channel to two or four sub-roots, so that the
+builder would need fewer levels, was built and measured: the builder
+balanced the sub-trees against each other and the latest sink came 0.2 ns
+(two) and 0.9 ns (four) later, so the single tree stays. The measurements
+of each choice are kept beside the settings of the flow.
 
 Budgets
 -------
@@ -689,7 +689,8 @@ built as a second speed grade of 16 Msym/s.
    ================  =======  ==========  ==========  ====================================================
 
 So the planned size is corrected to about 38,000 cells at two cycles per
-transform and 45,400 at one. The correlator and the header decoder account
+transform and 45,400 at one. The released netlist, after the reset threshold
+moved to 4,000, has 37,584 cells. The correlator and the header decoder account
 for most of the difference, and neither carries function beyond what this
 specification asks.
 
