@@ -24,13 +24,16 @@ EARLY_GAIN = 1.25
 
 # Peak search case, (start, code, bin, gain), all at bin centres so that the metrics
 # fall in the order the rules need. The frame at 120 replaces the one at 0 on the last
-# lag before the close, and the one at 521 opens a new candidate on the first lag
-# after the close of 400. The frames at 827 and 1131 restart the decoder 27 and 31
-# lags after a start on an even lag, where at full rate its read of segment D is
-# waiting for a grant. They overwrite the last pilots of the frame before them.
-SEARCH_FRAMES = ((0, 19, 2, 0.7), (120, 31, -3, 1.0), (400, 23, 5, 0.7), (521, 49, -1, 1.0),
-                 (800, 133, 3, 1.0), (827, 73, -5, 1.0), (1100, 97, 1, 1.0), (1131, 17, -2, 1.0))
-SEARCH_TAGS = (120, 400, 521, 827, 1131)
+# lag before the close, and the one at 210 replaces it in turn, so only 210 is tagged.
+# A search that also closed the candidate it replaced at L+120 would tag 120 as well.
+# The one at 521 opens a new candidate on the first lag after the close of 400. The
+# frames at 827 and 1131 restart the decoder 27 and 31 lags after a start on an even
+# lag, where at full rate its read of segment D is waiting for a grant. They overwrite
+# the last pilots of the frame before them.
+SEARCH_FRAMES = ((0, 19, 2, 0.7), (120, 31, -3, 0.85), (210, 97, 4, 1.0), (400, 23, 5, 0.7),
+                 (521, 49, -1, 1.0), (800, 133, 3, 1.0), (827, 73, -5, 1.0), (1100, 97, 1, 1.0),
+                 (1131, 17, -2, 1.0))
+SEARCH_TAGS = (210, 400, 521, 827, 1131)
 
 # Threshold case, (frequency, phase in 1/1024 turn, gain in 1/10,000). Clean frames at the
 # half-bin offsets next to +-0.25, where the metric is lowest, at their worst phase, and two
@@ -667,12 +670,16 @@ def check_case(case, result):
             problems.append(f"frame before the stream gives {early[0]}, not above the frame at 0")
     if case.name == "search":
         events = [event[:2] for event in result.events[0]]
-        for event in (("open", 0), ("replace", 120), ("close", 120), ("close", 400),
-                      ("open", 521), ("open", 800), ("replace", 827), ("open", 1100),
-                      ("replace", 1131)):
+        if events[:4] != [("open", 0), ("replace", 120), ("replace", 210), ("close", 210)]:
+            problems.append(f"first events {events[:4]}, not 0 replaced by 120 and then 210")
+        for event in (("close", 400), ("open", 521), ("open", 800), ("replace", 827),
+                      ("open", 1100), ("replace", 1131)):
             if event not in events:
                 problems.append(f"no {event[0]} at lag {event[1]}")
         metrics = result.metrics[0][0]
+        if not metrics[0] < metrics[120] < metrics[210]:
+            problems.append(f"metrics at 0, 120 and 210 ({metrics[0]}, {metrics[120]}, "
+                            f"{metrics[210]}) do not increase")
         if not metrics[521] > metrics[400]:
             problems.append(f"metric at 521 ({metrics[521]}) not above 400 ({metrics[400]})")
     if case.name == "rounding":
