@@ -1,52 +1,48 @@
 Release 1.0
 ===========
 
-Release 1.0 was built with ``make signoff`` in a clean clone of commit
-3d54c70 with an empty build folder: synthesis, every layout stage, the GDS,
-the whole sign-off with ``--record``, the project's own checks on sign-off's
-extraction, the worst paths and the hand-off views. Its ECO step left seven
-gate pins over the antenna limit, so the run was stopped before sign-off.
-The ECO was changed (commit 8ecf547) to put a buffer beside a gate that
-still breaks the rule with a diode, and ``make signoff`` went on in the same
-clone from the routed database, whose inputs had not changed. The pending
-list was emptied (commit 8cc2a16) while that sign-off ran, after it had
-read the list.
+Release 1.0 is commit 3841899. It was built with one ``make signoff`` in a
+clean clone of that commit with an empty build folder: synthesis, every
+layout stage, the ECO, the GDS, the whole sign-off with ``--record``, the
+project's own checks on sign-off's extraction, the worst paths and the
+hand-off views. The run took 78 minutes on 15 cores, 57 of them in sign-off,
+and every step passed. The release run followed on the same layout, with the locked limits in
+place, so that its lock check compared them.
 
 .. code-block:: sh
 
-   make signoff                                   # 66 minutes after the ECO change
-   signoff run signoff/fsync.toml --release -j 12 --out build/signoff/release
+   make signoff                                                  # 78 minutes, exit 0
+   signoff run signoff/fsync.toml --release -j 11 --out build/signoff/release
 
-The sign-off of ``make signoff`` gave SIGNOFF FAIL. Every check of the
-design passed, DRC included, and the one failed item is the stale pending
-row of the earlier npc.2 markers, which the run had read before the row was
-removed:
+The sign-off inside ``make signoff`` gave SIGNOFF PASS:
 
 .. code-block:: text
 
-   PASS  slack        48 of 48 items passed, 274 s
-   PASS  clocks       16 of 16 items passed, 515 s
-   PASS  antenna      1 of 1 items passed, 386 s
-   PASS  lvs          10 of 10 items passed, 1801 s
-   FAIL  drc          3 of 4 items passed, 3227 s
-           fail pending/rule/npc.2: nothing fails under the pending row fsync:drc:rule/npc.2: remove the row
+   PASS  slack        48 of 48 items passed, 414 s
+   PASS  clocks       16 of 16 items passed, 842 s
+   PASS  mutants      2 of 2 items passed, 1347 s
+   PASS  lvs          10 of 10 items passed, 1879 s
+   PASS  drc          3 of 3 items passed, 3406 s
    PASS  goals        2 of 2 items passed, 0 s
    N/A   record       28 figures were written to runs/signoff.csv, not compared
-   SIGNOFF FAIL fsync (not signed off): 27 passed; failed: drc; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS fsync: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The release run on the same layout, with the empty pending list, took 54
-minutes and passed every check and the release bars:
+The figures it wrote to ``runs/signoff.csv`` equal those of the earlier
+build of this layout, which is described at the end. The release run on the
+same layout took 58 minutes and passed every check, the lock of the
+limits and the release bars:
 
 .. code-block:: text
 
-   PASS  slack        48 of 48 items passed, 381 s
-   PASS  antenna      1 of 1 items passed, 410 s
-   PASS  clocks       16 of 16 items passed, 566 s
-   PASS  lvs          10 of 10 items passed, 2123 s
-   PASS  drc          3 of 3 items passed, 3249 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  antenna      1 of 1 items passed, 443 s
+   PASS  slack        48 of 48 items passed, 470 s
+   PASS  clocks       16 of 16 items passed, 736 s
+   PASS  lvs          10 of 10 items passed, 1979 s
+   PASS  drc          3 of 3 items passed, 3439 s
    PASS  goals        2 of 2 items passed, 0 s
    PASS  record       30 of 30 items passed, 0 s
-   SIGNOFF PASS fsync: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS fsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Netlist and outline
 -------------------
@@ -242,14 +238,43 @@ repair took away, and 33 clock-gate enable pins behind a rebuffered
 ``scan_en`` inverter with edges up to 2.1 ns, which repairs did not see
 under the case analysis.
 
+Earlier build
+-------------
+
+The first build of this release, in a clean clone of commit 3d54c70, was
+stopped before sign-off because its ECO left seven gate pins over the
+antenna limit. The ECO then gained the buffer beside such a gate (commit
+8ecf547), and ``make signoff`` went on from the routed database. Its
+sign-off failed on one item only, the npc.2 pending row that it read before
+the list was emptied (commit 8cc2a16), and a release run on that layout
+passed (SIGNOFF PASS, 29 passed). The build above was made again from
+commit 3841899, so that one run of a clean checkout gives the signed-off
+layout. Its sign-off figures, layout picture and own-check figures are the
+same as the earlier build's.
+
 Not checked
 -----------
 
 Metal density and fill are not judged at block level. The project's own
-equivalence job was not run on the final netlist, whose 1,830 clock-gate
-copies it could not decide at the first sign-off; sign-off's equivalence and
-RTL checks pass on it. The bench with registers started at random values
-stops at its first reset check (see the testbench description).
+equivalence job gives no answer on the final netlist, whose 1,809
+clock-gate copies from the tree builder have no partner in the RTL. It was
+run four times on this layout, with a budget of 1,800 s each:
+
+.. table:: Equivalence of the final netlist with the RTL (own job, 4 threads)
+
+   ==============================================  ==================================================
+   Setting                                         Result
+   ==============================================  ==================================================
+   as in CI (registers free, mode replace)         no answer after 540 s, 1,865 registers unpartnered
+   both resets named, cloned gates allowed         no answer, search budget spent at 1,530 s
+   the same, registers paired                      no answer at once: 248 RTL clock gates unpartnered
+   the second, unset registers chosen after reset  no answer, search budget spent at 1,416 s
+   ==============================================  ==================================================
+
+Sign-off's equivalence and RTL checks pass on this netlist, and the own job
+passes on the synthesized and placed netlists in CI. The bench with
+registers started at random values stops at its first reset check (see the
+testbench description).
 
 .. image:: images/release-1.0.png
    :width: 600
