@@ -82,7 +82,7 @@ load_ff = 20.0
 figure = "bench_cycles_per_lag"
 max = 10.0
 
-# outline at 46% starting utilization, 2:1 (3,497.84 x 1,748.96 um at the first RTL freeze)
+# outline at 46% starting utilization, 2:1 (3,446.78 x 1,724.48 um at the RTL freeze of two cycles per transform)
 [[goal]]
 figure = "die_area_um2"
-max = 6117600
+max = 5944000
