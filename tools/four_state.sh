@@ -8,7 +8,8 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-out=${1:-build/own-checks/four-state}
+design_json=${DESIGN_JSON:-design.json}
+out=${1:-build/own-checks/$(basename "$design_json" .json)/four-state}
 logs=$out/logs
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
@@ -21,7 +22,7 @@ fail() {
 }
 
 read_design() {
-  python3 -c "import json; d = json.load(open('design.json')); print($1)"
+  python3 -c "import json; d = json.load(open('$design_json')); print($1)"
 }
 rtl=${FOUR_STATE_RTL:-$(read_design "' '.join(d['files'])")} || fail "design.json unread"
 bench=$(read_design "' '.join(d['bench']['files'])") || fail "design.json unread"
@@ -30,9 +31,14 @@ period=$(read_design "d['clocks'][0]['period_ns']") || fail "design.json unread"
 mapfile -t runs < <(read_design "'\n'.join(d['bench']['plusargs'])")
 [ ${#runs[@]} -gt 0 ] || fail "design.json lists no runs"
 
-# The bench reads the transform setting from the file that holds the top module
-source_file=$(grep -lE '^module fsync( |\(|#|$)' $rtl | head -1)
-[ -n "$source_file" ] || fail "no file of the RTL list holds module fsync"
+# The bench reads the default setting from the grade file of the RTL list, the
+# one with the line 'parameter int TRANSFORM_CYCLES = N'. A run whose plusargs
+# name +design_source keeps its own.
+grade_source=$(grep -lE '^\s*parameter int TRANSFORM_CYCLES = [0-9]+' $rtl | head -1)
+[ -n "$grade_source" ] || fail "no file of the RTL list gives TRANSFORM_CYCLES a number"
+source_arg() {
+  case "$1" in *+design_source=*) ;; *) echo "+design_source=$grade_source" ;; esac
+}
 
 # Run-time copy of the SRAM model without its access printout
 sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$sram" > "$out/sram.v"
@@ -44,12 +50,12 @@ passed=0
 failed=0
 unknown_total=0
 for run in "${runs[@]}"; do
-  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g; s:/:_:g')
   log=$logs/$name.log
   # shellcheck disable=SC2086
   timeout 600 poppy sim -f "$out/files.f" --top "$top" --seed 1 --timescale 1ns/1ps \
     +define+FUNCTIONAL +define+UNIT_DELAY= --threads 4 --build-threads 4 --cache "$out/cache" \
-    $run +period_ns=$period +design_source="$source_file" > "$log" 2>&1
+    $run $(source_arg "$run") +period_ns=$period > "$log" 2>&1
   code=$?
   last=$(grep -v '^poppy: \|^\s*$\|^FIGURE control_samples' "$log" | tail -1)
   samples=$(sed -n 's/^FIGURE control_samples \([0-9]*\) \([0-9]*\) unknown \([0-9]*\)$/\1 \2 \3/p' "$log")

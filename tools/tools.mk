@@ -12,10 +12,14 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SHA256 := sha256sum
 
-TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])')
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RESET_PORTS := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join([d["reset"]["port"]] + [r["port"] for r in d.get("more_resets", [])]))')
-CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+# The configuration (CONFIG, default the design's name) and its design description
+CONFIG ?= $(DESIGN)
+DESIGN_JSON ?= design.json
+export DESIGN_JSON
+TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RESET_PORTS := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join([d["reset"]["port"]] + [r["port"] for r in d.get("more_resets", [])]))')
+CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
 
 # Technology set-up
 KIT_DIR := build/kit
@@ -27,14 +31,14 @@ export KIT_DIR KIT_TCL
 
 # Synthesis
 SDC_FILE := constraints/fsync.sdc
-SYN_DIR := build/syn
+SYN_DIR ?= build/syn
 SYNTH_NETLIST := $(SYN_DIR)/$(TOP).v
 SYNTH_STAGES := $(SYN_DIR)/stages
 SYNTH_THREADS := 4
 SYNTH_UNITS := fsync_cfg fsync_line fsync_corr fsync_fft16 fsync_bins fsync_hdr fsync_report
 
 # Equivalence
-EQUIV_DIR := build/eq
+EQUIV_DIR := build/eq/$(CONFIG)
 EQUIV_THREADS := 4
 EQUIV_BUDGET := 1800
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
@@ -85,7 +89,7 @@ $(SYN_DIR)/units.txt: $(SYNTH_NETLIST) tools/unit_cells.py
 
 # Constraints against the synthesized netlist, before any layout
 syn-early: $(SYNTH_NETLIST)
-	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out build/signoff/syn-early
+	$(SIGNOFF) run signoff/$(CONFIG).toml --early $< --out build/signoff/syn-early-$(CONFIG)
 
 # Equivalence of a netlist with the RTL. For a netlist with scan, give EQUIV_REMOVE=scan_out.
 eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
