@@ -1,8 +1,12 @@
 # fsync: synthesis, layout, checks and hand-off views. The block's settings and its own scripts are in
 # flow/fsync, the stages that every block reuses in flow/lib, and the tools' rules in tools/tools.mk.
 
-BLOCK := fsync
-include flow/$(BLOCK)/config.mk
+# CONFIG picks the configuration: fsync (two cycles per transform, release 1.0)
+# or fsync_fast (one transform per cycle). Each has its settings in
+# flow/CONFIG/config.mk, its sign-off in signoff/CONFIG.toml and its build
+# folder build/CONFIG.
+CONFIG ?= fsync
+include flow/$(CONFIG)/config.mk
 include tools/tools.mk
 include flow/lib/stages.mk
 include flow/lib/views.mk
@@ -32,15 +36,22 @@ $(LAYOUT_DIR)/images/%.png: $(LAYOUT_DIR)/%.def scripts/layout_image.tcl
 	  IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) openroad -exit -no_init scripts/layout_image.tcl \
 	  > $(LAYOUT_DIR)/logs/image_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/image_$*.log; exit 1; }
 
-# The whole sign-off from a clean checkout: every stage to the GDS, the
-# sign-off command (about an hour), the project's own checks on sign-off's own
-# extraction, and the hand-off views. Not run in CI. A failing sign-off still
-# lets the rest run, and the target then fails.
-SIGNOFF_SPEF := build/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
+# The whole sign-off of both configurations from a clean checkout: for each,
+# every stage to the GDS, the sign-off command, the project's own checks on
+# sign-off's own extraction, and the hand-off views. Not run in CI. A failing
+# sign-off still lets the rest run, and the target then fails.
+CONFIGS := fsync fsync_fast
+SIGNOFF_SPEF = build/signoff/$(CONFIG)/parasitics/ss_100C_1v60.spef
 
-.PHONY: signoff
-signoff: final gds
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --record; status=$$?; \
+.PHONY: signoff signoff-config
+signoff:
+	status=0; for config in $(CONFIGS); do \
+	  $(MAKE) --no-print-directory CONFIG=$$config signoff-config || status=1; done; \
+	  exit $$status
+
+# The same for the configuration CONFIG alone
+signoff-config: final gds
+	$(SIGNOFF) run signoff/$(CONFIG).toml -j $(THREADS) --record; status=$$?; \
 	  $(MAKE) own-checks CHECK_SPEF=$(SIGNOFF_SPEF) CHECK_DB=$(LAYOUT_DIR)/final.odb || status=1; \
 	  $(MAKE) report-paths CHECK_SPEF=$(SIGNOFF_SPEF) CHECK_DB=$(LAYOUT_DIR)/final.odb || status=1; \
 	  $(MAKE) views || status=1; \

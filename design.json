@@ -1,6 +1,7 @@
 {
   "top": "fsync",
   "files": [
+    "rtl/fsync_grade.sv",
     "rtl/fsync_sync.sv",
     "rtl/fsync_reset_sync.sv",
     "rtl/fsync_clock_gate.sv",
@@ -50,18 +51,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=offsets",
-      "+test=phase",
-      "+test=peaks",
-      "+test=config",
-      "+test=stalls",
-      "+test=reset_sym",
-      "+test=reset_rpt",
-      "+test=report",
-      "+test=startup",
-      "+test=search",
-      "+test=rounding"
+      "+test=workload +design_source=rtl/fsync_grade.sv",
+      "+test=offsets +design_source=rtl/fsync_grade.sv",
+      "+test=phase +design_source=rtl/fsync_grade.sv",
+      "+test=peaks +design_source=rtl/fsync_grade.sv",
+      "+test=config +design_source=rtl/fsync_grade.sv",
+      "+test=stalls +design_source=rtl/fsync_grade.sv",
+      "+test=reset_sym +design_source=rtl/fsync_grade.sv",
+      "+test=reset_rpt +design_source=rtl/fsync_grade.sv",
+      "+test=report +design_source=rtl/fsync_grade.sv",
+      "+test=startup +design_source=rtl/fsync_grade.sv",
+      "+test=search +design_source=rtl/fsync_grade.sv",
+      "+test=rounding +design_source=rtl/fsync_grade.sv"
     ]
   },
   "spec": "doc/specification.rst",

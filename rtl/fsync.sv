@@ -3,7 +3,9 @@
 // leave the line through a two-entry output buffer, and the one whose sequence
 // number matches the closed candidate carries out_sof, the seed and a report.
 module fsync #(
-  parameter int TRANSFORM_CYCLES = 2
+  // The default is the speed grade of the configuration: fsync_grade comes
+  // from rtl/fsync_grade.sv (fsync) or rtl/fsync_grade_fast.sv (fsync_fast).
+  parameter int TRANSFORM_CYCLES = fsync_grade::TRANSFORM_CYCLES
 ) (
   input  logic        clk_sym,
   input  logic        rst_sym_n,

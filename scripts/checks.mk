@@ -1,6 +1,6 @@
 # Layout and simulation checks that sign-off does not make. Included by the top Makefile.
 
-CHECK_DIR := build/own-checks
+CHECK_DIR := build/own-checks/$(CONFIG)
 CHECK_THREADS := 4
 CHECK_STAGES := final route cts place
 CHECK_DB ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(LAYOUT_DIR)/$(stage).odb)))
@@ -8,7 +8,7 @@ CHECK_NETLIST ?= $(CHECK_DB:.odb=.v)
 CHECK_STITCH_LOG ?= $(LAYOUT_DIR)/logs/gplace.log
 CHECK_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 CHECK_SPEF ?=
-SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT ?= build/signoff/$(CONFIG)/report.json
 CHECK_TIMEOUT := timeout 1800
 
 export CHECK_THREADS CHECK_RULES CHECK_SPEF CHECK_TECH_LEF CHECK_CELL_LEF

@@ -11,13 +11,16 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 setting=${BENCH_TRANSFORM_CYCLES:-}
-work=build/bench/verilator${setting:+-$setting}
-logs=build/bench/logs${setting:+-$setting}
+# DESIGN_JSON names the configuration's design description (default design.json)
+design_json=${DESIGN_JSON:-design.json}
+config=$(basename "$design_json" .json)
+work=build/bench/$config/verilator${setting:+-$setting}
+logs=build/bench/$config/logs${setting:+-$setting}
 mkdir -p "$work" "$logs"
 
 # Design, runs and clock period from design.json
 read_design() {
-  python3 -c "import json; d = json.load(open('design.json')); print($1)"
+  python3 -c "import json; d = json.load(open('$design_json')); print($1)"
 }
 rtl=${BENCH_FILES:-$(read_design "' '.join(d['files'])")} || exit 2
 bench=$(read_design "' '.join(d['bench']['files'])") || exit 2
@@ -25,10 +28,14 @@ top=$(read_design "d['bench']['top']") || exit 2
 period=$(read_design "d['clocks'][0]['period_ns']") || exit 2
 mapfile -t runs < <(read_design "'\n'.join(d['bench']['plusargs'])")
 
-# The bench reads the default setting from the top's source
-design_top=$(read_design "d['top']") || exit 2
-top_source=$(grep -lE "^\s*module\s+$design_top\b" $rtl | head -1)
-[ -n "$top_source" ] || { echo "FAIL: no module $design_top in $rtl"; exit 2; }
+# The bench reads the default setting from the grade file of the RTL list, the
+# one with the line 'parameter int TRANSFORM_CYCLES = N'. A run whose plusargs
+# name +design_source keeps its own.
+grade_source=$(grep -lE '^\s*parameter int TRANSFORM_CYCLES = [0-9]+' $rtl | head -1)
+[ -n "$grade_source" ] || { echo "FAIL: no file of $rtl gives TRANSFORM_CYCLES a number"; exit 2; }
+source_arg() {
+  case "$1" in *+design_source=*) ;; *) echo "+design_source=$grade_source" ;; esac
+}
 defines=${setting:+-DBENCH_TRANSFORM_CYCLES=$setting}
 
 # Run-time copies of kit models: the SRAM without its access printout, and
@@ -79,7 +86,7 @@ passed=0
 failed=0
 total=0
 for run in "${runs[@]}"; do
-  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g; s:/:_:g')
   test=$(echo "$run" | sed -n 's/.*+test=\([^ ]*\).*/\1/p')
   if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$test"; then
     continue
@@ -88,7 +95,7 @@ for run in "${runs[@]}"; do
   cases=${BENCH_CASES:++cases=$BENCH_CASES}
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 120 "$work/obj/bench" $run $cases +design_source=$top_source ${BENCH_ARGS:-} +period_ns=$period \
+  timeout 120 "$work/obj/bench" $run $(source_arg "$run") $cases ${BENCH_ARGS:-} +period_ns=$period \
     > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)

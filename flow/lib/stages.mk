@@ -1,7 +1,7 @@
 # Stages of the layout flow, from the floorplan to the GDS, for any sky130hd block. The block's
 # settings (flow/BLOCK/config.mk) and the tools' make include come first.
 
-LAYOUT_DIR ?= build/$(DESIGN)
+LAYOUT_DIR ?= build/$(CONFIG)
 NETLIST ?= $(SYNTH_NETLIST)
 CHECK_DEF ?= $(LAYOUT_DIR)/place.def
 IMAGE_RESOLUTION ?= 4
@@ -10,7 +10,8 @@ export DESIGN THREADS NETLIST SDC_FILE MODES KIT_CORNERS
 export RESULTS := $(LAYOUT_DIR)
 export REPORTS := $(LAYOUT_DIR)/reports
 export FLOW_DIR := flow/lib
-export BLOCK_DIR := flow/$(DESIGN)
+BLOCK_DIR ?= flow/$(DESIGN)
+export BLOCK_DIR
 
 # Settings that each stage reads, hashed with its input files
 FLOORPLAN_SETTINGS := DESIGN SITE CORE_UTILIZATION DIE_ASPECT CORE_MARGIN MACRO_MASTER MACRO_ROW_GAP \
@@ -38,7 +39,7 @@ CTS_INPUTS := $(LAYOUT_DIR)/place.odb $(FLOW_DIR)/cts.tcl $(BLOCK_DIR)/clock.tcl
 GRT_INPUTS := $(LAYOUT_DIR)/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/timing.tcl $(KIT_TCL) $(KIT_VALUES) $(SDC_FILE)
 ROUTE_INPUTS := $(LAYOUT_DIR)/grt.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/timing.tcl $(KIT_TCL) $(KIT_VALUES) $(SDC_FILE)
 
-SIGNOFF_QUICK := build/signoff/route-quick
+SIGNOFF_QUICK := build/signoff/route-quick-$(CONFIG)
 SIGNOFF_QUICK_GROUPS := slack,electrical,clocks,routing,antenna,placement,macros,grid
 ECO_INPUTS := $(LAYOUT_DIR)/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/timing.tcl $(KIT_TCL) $(KIT_VALUES) $(SDC_FILE)
 
@@ -74,7 +75,7 @@ ci-flow: gplace
 # floorplan check and the sign-off's early checks on the placed layout
 ci-layout: ci-flow
 	$(MAKE) check-floorplan
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/place.def --out build/signoff/early
+	$(SIGNOFF) run signoff/$(CONFIG).toml --early $(LAYOUT_DIR)/place.def --out build/signoff/early-$(CONFIG)
 
 $(LAYOUT_DIR)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(call settings,$(FLOORPLAN_SETTINGS)))
@@ -133,7 +134,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(FLOW_DIR)/gds.py
 
 # The sign-off groups that judge a routed layout, in some ten minutes
 signoff-quick: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_QUICK_GROUPS) --out $(SIGNOFF_QUICK) -j $(THREADS)
+	$(SIGNOFF) run signoff/$(CONFIG).toml --only $(SIGNOFF_QUICK_GROUPS) --out $(SIGNOFF_QUICK) -j $(THREADS)
 
 check-floorplan: $(CHECK_DEF) $(NETLIST)
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --netlist $(NETLIST) --config $(BLOCK_DIR)/config.mk \
