@@ -23,8 +23,10 @@ name = "shift"
 sdc = ["constraints/fsync.sdc"]
 
 # Scan ports in func
-# The specification budgets the scan ports in shift alone. Once the chains are stitched they are timed in
-# func too, where the tester's budget of the shift mode is kept.
+# The specification budgets the scan ports in shift alone. In func the SDC drops their setup checks
+# (scan_in reaches only the first flops' scan data pins, and scan_out only shows chain ends, which
+# make check-scan-ports shows on the netlist) and keeps their hold checks; the budget below is the
+# tester's budget of the shift mode, which the SDC's input and output delays in func still carry.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
