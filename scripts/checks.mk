@@ -54,6 +54,15 @@ scan-shift:
 four-state:
 	tools/four_state.sh $(CHECK_DIR)/four-state
 
+# Power of the sign-off workload by group, with the SRAM power that sign-off assumes
+POWER_TABLE ?= build/signoff/$(CONFIG)/power/instances.tsv
+POWER_LIMITS ?= signoff/$(CONFIG).limits.toml
+
+.PHONY: power-split
+power-split:
+	@rm -f $(CHECK_DIR)/power/power_split.txt
+	$(PYTHON) scripts/power_split.py $(POWER_TABLE) --limits $(POWER_LIMITS) --out $(CHECK_DIR)/power/power_split.txt
+
 # Every check on the newest database, then the summary against signoff/pending
 OWN_CHECKS := check-scan-ports check-clock check-estimate check-margins scan-shift four-state
 OWN_RESULTS := scan_ports=$(CHECK_DIR)/scan_ports/scan_ports.txt clock=$(CHECK_DIR)/clock/clock.txt estimate=$(CHECK_DIR)/estimate/estimate.txt \
