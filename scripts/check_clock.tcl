@@ -53,6 +53,33 @@ proc clock_arrival {clock pin} {
   return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
 }
 
+# Clock path of one sink, from the port to the sink, as a list of {cell pin late_arrival}
+# Each step goes from a cell's clock input back to the driver of its net, and
+# through the driver to its own clock input (A of a buffer or inverter, CLK of
+# a clock gate).
+proc clock_path {clock pin} {
+  set path {}
+  set current $pin
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set cell [get_property [$current instance] ref_name]
+    lappend path [list $cell [get_full_name $current] [lindex [clock_arrival $clock $current] 1]]
+    set net [get_nets -of_objects $current]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      if {[llength [get_ports -quiet -of_objects $net]]} {
+        return [lreverse $path]
+      }
+      check_fail "clock path of [get_full_name $pin] ends at [get_full_name $net]"
+    }
+    set driver_cell [$driver instance]
+    set current [get_pins -quiet -of_objects $driver_cell -filter "direction == input && (lib_pin_name == A || lib_pin_name == CLK)"]
+    if {[llength $current] != 1} {
+      check_fail "no clock input on [get_full_name $driver_cell]"
+    }
+  }
+  check_fail "clock path of [get_full_name $pin] is over 64 cells long"
+}
+
 # Figures by clock
 set failed 0
 set results {}
@@ -106,6 +133,12 @@ foreach clock {clk_sym clk_rpt} {
   puts [format "clock: %s skew %.3f ns, limit %.1f ns, %s (earliest %.3f ns at %s)" \
     $clock $skew $skew_limit $skew_verdict $earliest $earliest_pin]
   puts [format "clock: %s skew with the early derate on the earliest sink %.3f ns, not judged" $clock $derated_skew]
+
+  # Stages to the latest sink, not judged
+  foreach step [clock_path $clock [get_pins $latest_pin]] {
+    lassign $step cell name arrival
+    puts [format "clock: %s to the latest sink, %.3f ns at %s (%s)" $clock $arrival $name $cell]
+  }
   lappend results [format "clock_insertion_%s %.3fns %.1fns %s" $clock $latest $insertion_limit $insertion_verdict]
   lappend results [format "clock_skew_%s %.3fns %.1fns %s" $clock $skew $skew_limit $skew_verdict]
 }

@@ -28,7 +28,7 @@ proc register_pins {patterns} {
 set srams [get_cells -filter "ref_name == $::kit_sram"]
 set groups [list \
   "window selection into the transform" [list -to [register_pins {u_fft16.input_*}]] \
-  "constant multipliers" [list -to [register_pins {u_fft16.twiddle* u_fft16.halves.twiddle*}]] \
+  "constant multipliers" [list -to [register_pins {u_fft16.full.twiddle* u_fft16.halves.twiddle*}]] \
   "SRAM read data" [list -from $srams] \
   "accumulator loop" [list -from [register_cells {u_bins.accumulator* u_bins.rotating.*er*}] \
     -to [register_pins {u_bins.accumulator* u_bins.rotating.*er*}]] \
