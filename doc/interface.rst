@@ -51,7 +51,8 @@ Symbol input
 
 ``in_ready`` is high for one cycle in ten at most, so the block takes at
 most one beat per lag (8 Msym/s at 80 MHz). In the one-cycle speed grade
-(``TRANSFORM_CYCLES`` = 1) a lag is five cycles, and the rate 16 Msym/s. It
+(``TRANSFORM_CYCLES`` = 1, the configuration ``fsync_fast``) a lag is five
+cycles, and the rate 16 Msym/s. It
 is high in phase 0 of the phase counter when the output has room for one more
 symbol, and low while
 ``clk_sym``'s reset is asserted or being released. A beat with ``in_tag``

@@ -8,7 +8,9 @@ frame start tagged, and gives the carrier loop a seed: the frequency bin, the
 complex SOF correlation and the PLS code. It runs on one 80 MHz symbol clock
 (``clk_sym``) with a 50 MHz report clock (``clk_rpt``) for the control
 processor, in sky130hd with eight 512x32 SRAMs. The block is one flat level
-named ``fsync``.
+named ``fsync``. It is built and signed off in two configurations of the same
+RTL, which differ only in the transform rate: ``fsync`` at 8 Msym/s and
+``fsync_fast`` at 16 Msym/s.
 
 Ports, registers, the configuration packet and the report word are given in
 the interface description. This document gives the detection method, the
@@ -342,7 +344,10 @@ Pipeline
 --------
 
 ``TRANSFORM_CYCLES`` sets the transform rate: one transform per cycle (1,
-16 Msym/s) or one per two cycles (2, the default, 8 Msym/s). A lag takes
+16 Msym/s) or one per two cycles (2, 8 Msym/s). Its default is the speed
+grade of the configuration, which takes it from the package ``fsync_grade``:
+each configuration lists one of its two files, ``rtl/fsync_grade.sv`` (2, in
+``fsync``) and ``rtl/fsync_grade_fast.sv`` (1, in ``fsync_fast``). A lag takes
 ``5 TRANSFORM_CYCLES`` cycles, five or ten. A free-running phase counter
 runs through the cycles of a lag from 0, and ``in_ready`` can be high only in
 phase 0, so symbols are accepted at most once a lag and always a whole
@@ -580,7 +585,9 @@ Floorplan
 
 The outline is a 2:1 rectangle, long east-west, sized so that the standard
 cells of the first synthesized netlist and the eight macros fill 46% of the
-core. The SRAMs (683.1 by 416.5 um) stand in two rows of four, the north row
+core. The same floorplan script sizes each configuration from its own
+netlist: ``fsync`` is 3,446.78 by 1,724.48 um and ``fsync_fast`` 3,496.46 by
+1,748.96 um, and everything below holds for both. The SRAMs (683.1 by 416.5 um) stand in two rows of four, the north row
 in R0 and the south row in MX, so that the port-0 pins of every macro face a
 central channel. Segment A is the west column and D the east column.
 
@@ -611,7 +618,8 @@ met4.
 
 The clock enters at the southwest corner. A clkbuf_16 at the pin drives
 the trunk, which runs north to the channel's centre line and east along it
-to the centre of the core, 2,450 um in two segments of about 1.2 mm on met3
+to the centre of the core, 2,450 um (2,474 um in ``fsync_fast``) in two
+segments of about 1.2 mm on met3
 and met4 at double width and spacing, each driven by a clkinv_16. A clock
 inverter switches such a segment in about 0.37 ns at ss, where a clock
 buffer at the same spacing needed more stages, and the buffer at the pin
@@ -620,16 +628,29 @@ inverter with a skew bound of 0.3 ns. Every clock gate of the netlist is
 copied to the leaves, once for each cluster of up to six registers within
 60 um, and the copy stands among them in place of a leaf buffer.
 
-.. table:: Clock budget from the pin to the latest sink, at ss with the late derate
+.. table:: Clock budget from the pin to the latest sink, at ss with the late derate, on sign-off's extraction
 
-   ============================  =======  ===========================================
-   Segment                       Budget   Release 1.0, sign-off's extraction
-   ============================  =======  ===========================================
-   pin and trunk to the centre   1.3 ns   1.22 ns, a buffer and two inverters
-   tree to the leaf clusters     1.9 ns   1.88 ns, six levels
-   leaf clock gate copy          0.5 ns   0.51 ns
-   total                         3.7 ns   3.61 ns, against the limit of 3.8 ns
-   ============================  =======  ===========================================
+   ============================  =======  =====================  =====================
+   Segment                       Budget   ``fsync``              ``fsync_fast``
+   ============================  =======  =====================  =====================
+   pin and trunk to the centre   1.3 ns   1.22 ns                1.30 ns
+   tree to the leaf clusters     1.9 ns   1.89 ns, six levels    1.76 ns, six levels
+   leaf clock gate copy          0.5 ns   0.51 ns                0.48 ns
+   total                         3.7 ns   3.61 ns                3.54 ns
+   ============================  =======  =====================  =====================
+
+The figures are the late arrivals along the path to the latest sink that
+``make check-clock`` lists, for ``fsync`` on the routed layout of release
+1.0 and for ``fsync_fast`` on its first routed layout. The outline of
+``fsync_fast`` keeps the distribution of ``fsync``. Its trunk is 24 um
+longer and still fits two segments of at most 1,300 um
+(``CTS_TRUNK_SPACING``), and its 11,262 clock sinks (9,869 in ``fsync``)
+were reached with six tree levels, as in ``fsync``. We made this comparison
+from the first tree's own log rather than ahead of it. The trunk came out
+0.08 ns slower, most of it in the last segment, whose load the tree builder
+made a clkinv_16 where ``fsync`` has a clkinv_8, and it uses the whole 1.3 ns
+of its budget. The tree reached its clusters 0.13 ns sooner, and the latest
+sink is 3.54 ns, 0.26 ns within the limit.
 
 A spine that forked along the channel to two or four sub-roots, so that the
 builder would need fewer levels, was built and measured: the builder
@@ -689,8 +710,27 @@ built as a second speed grade of 16 Msym/s.
    ================  =======  ==========  ==========  ====================================================
 
 So the planned size is corrected to about 38,000 cells at two cycles per
-transform and 45,400 at one. The released netlist, after the reset threshold
-moved to 4,000, has 37,584 cells. The correlator and the header decoder account
+transform and 45,400 at one. After the reset threshold moved to 4,000 the
+netlists of the two configurations have these sizes (``make synth`` and
+``make CONFIG=fsync_fast synth``, ``units.txt``):
+
+.. table:: Cells per unit of the netlists of ``fsync`` and ``fsync_fast``
+
+   ================  ==========  ==============
+   Unit              ``fsync``   ``fsync_fast``
+   ================  ==========  ==============
+   ``fsync_corr``    11,864      11,832
+   ``fsync_fft16``   7,809       11,062
+   ``fsync_bins``    5,959       10,180
+   ``fsync_hdr``     6,426       6,611
+   ``fsync_line``    3,562       3,554
+   ``fsync_cfg``     1,336       1,346
+   top               502         491
+   ``fsync_report``  126         127
+   total             37,584      45,203
+   ================  ==========  ==============
+
+The correlator and the header decoder account
 for most of the difference, and neither carries function beyond what this
 specification asks.
 
