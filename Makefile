@@ -38,21 +38,27 @@ $(LAYOUT_DIR)/images/%.png: $(LAYOUT_DIR)/%.def scripts/layout_image.tcl
 
 # The whole sign-off of both configurations from a clean checkout: for each,
 # every stage to the GDS, the sign-off command, the project's own checks on
-# sign-off's own extraction, and the hand-off views. Not run in CI. A failing
-# sign-off still lets the rest run, and the target then fails.
+# sign-off's own extraction, and the hand-off views. Not run in CI. The two
+# configurations run side by side, each with its output kept together in the
+# log, and the sign-off runs take seven jobs each so that both fit the
+# machine's 15 cores. A failing sign-off still lets the rest run, and the
+# target then fails.
 CONFIGS := fsync fsync_fast
+SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_SPEF = build/signoff/$(CONFIG)/parasitics/ss_100C_1v60.spef
 
-.PHONY: signoff signoff-config
-signoff:
-	status=0; for config in $(CONFIGS); do \
-	  $(MAKE) --no-print-directory CONFIG=$$config signoff-config || status=1; done; \
-	  exit $$status
+.PHONY: signoff signoff-config $(addprefix signoff-,$(CONFIGS))
+signoff: kit
+	$(MAKE) --no-print-directory -j 2 -k --output-sync=target SIGNOFF_JOBS=7 $(addprefix signoff-,$(CONFIGS))
+
+$(addprefix signoff-,$(CONFIGS)):
+	$(MAKE) --no-print-directory CONFIG=$(@:signoff-%=%) signoff-config
 
 # The same for the configuration CONFIG alone
 signoff-config: final gds
-	$(SIGNOFF) run signoff/$(CONFIG).toml -j $(THREADS) --record; status=$$?; \
+	$(SIGNOFF) run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --record; status=$$?; \
 	  $(MAKE) own-checks CHECK_SPEF=$(SIGNOFF_SPEF) CHECK_DB=$(LAYOUT_DIR)/final.odb || status=1; \
 	  $(MAKE) report-paths CHECK_SPEF=$(SIGNOFF_SPEF) CHECK_DB=$(LAYOUT_DIR)/final.odb || status=1; \
+	  $(MAKE) power-split || status=1; \
 	  $(MAKE) views || status=1; \
 	  exit $$status

@@ -1,6 +1,8 @@
 # Layout flow settings, by stage
 
 DESIGN = fsync
+DESIGN_JSON = design.json
+SYN_DIR = build/syn
 PLATFORM = sky130hd
 THREADS = 12
 

@@ -2,7 +2,8 @@
 # settings (flow/BLOCK/config.mk) and the tools' make include come first.
 
 LAYOUT_DIR ?= build/$(CONFIG)
-NETLIST ?= $(SYNTH_NETLIST)
+# Not taken from the environment, which a make of the other configuration may have set
+NETLIST = $(SYNTH_NETLIST)
 CHECK_DEF ?= $(LAYOUT_DIR)/place.def
 IMAGE_RESOLUTION ?= 4
 

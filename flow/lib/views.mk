@@ -2,7 +2,7 @@
 
 VIEWS_DIR := $(LAYOUT_DIR)/views
 VIEWS_CHECK_DIR := $(VIEWS_DIR)/check
-VIEWS_DB ?= $(LAYOUT_DIR)/final.odb
+VIEWS_DB = $(LAYOUT_DIR)/final.odb
 VIEWS_THREADS := 4
 VIEWS_CORNERS := $(SETUP_CORNER) $(HOLD_CORNER)
 # Largest difference between the timing model and the block, in ns and in pF
