@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI steps with one log each; prints one line per step and the totals.
+# CI steps of both configurations with one log each; prints one line per step and the totals.
 set -uo pipefail
 out=$1
 passed=0
@@ -17,30 +17,76 @@ report() {
     fi
 }
 
+# Function checks pass on a partial verdict with no failed or broken check
+function_status() {
+    local log=$1 status=$2
+    if [ "$status" -eq 0 ]; then
+        grep -q '^SIGNOFF PARTIAL' "$log" || status=1
+        grep -qE '^(FAIL|ERROR) ' "$log" && status=1
+    fi
+    return "$status"
+}
+
 # Reference model self-check
 python3 model/check_model.py > "$out/model.log" 2>&1
 report model $?
 
-# Function checks and the layout flow side by side, 8 threads each
-signoff run signoff/fsync.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8 \
+# Technology set-up
+# Every make call rewrites the kit's stamp as it starts, and two calls that start together can
+# delete each other's copy and fail. The kit is therefore built once here, and the makes below,
+# with the ones that they start themselves, leave the stamp alone (-o).
+make kit > "$out/kit.log" 2>&1
+report kit $?
+keep_kit="-o build/kit/inputs.sha256"
+
+# Steps side by side, each on cores of its own out of 15
+# The cores also bound the early checks of ci-layout, which take every core they are given.
+checks=lock,design,bench,coverage,mutants
+taskset -c 0-4 signoff run signoff/fsync.toml --only $checks --out build/signoff/ci-function -j 5 \
     > "$out/function.log" 2>&1 &
 function_pid=$!
-make ci-layout > "$out/layout.log" 2>&1 &
+taskset -c 5-8 signoff run signoff/fsync_fast.toml --only $checks --out build/signoff/ci-function-fast -j 4 \
+    > "$out/function-fast.log" 2>&1 &
+function_fast_pid=$!
+
+# Equivalence must see the thread count of the layout, or make redoes the placement.
+layout_make() {
+    local cores=$1 config=$2
+    shift 2
+    taskset -c "$cores" make $keep_kit MAKE="make $keep_kit" CONFIG="$config" THREADS=3 "$@"
+}
+
+# Flow through placement, floorplan check and early checks
+layout_make 9-11 fsync ci-layout > "$out/layout.log" 2>&1 &
 layout_pid=$!
-
-wait $function_pid
-function_status=$?
-grep -q '^SIGNOFF PARTIAL' "$out/function.log" || function_status=1
-grep -qE '^(FAIL|ERROR) ' "$out/function.log" && function_status=1
-report function $function_status
-
+layout_make 12-14 fsync_fast ci-layout > "$out/layout-fast.log" 2>&1 &
+layout_fast_pid=$!
 wait $layout_pid
 report layout $?
+wait $layout_fast_pid
+report layout-fast $?
 
-# Equivalence of the placed, scan-stitched netlist with the RTL
-make equiv EQUIV_NETLIST=build/fsync/place.v EQUIV_NAME=place EQUIV_REMOVE=scan_out > "$out/equiv.log" 2>&1
+# Equivalence of the placed, scan-stitched netlists with the RTL
+equiv_options="EQUIV_NAME=place EQUIV_REMOVE=scan_out"
+layout_make 9-11 fsync equiv EQUIV_NETLIST=build/fsync/place.v $equiv_options > "$out/equiv.log" 2>&1 &
+equiv_pid=$!
+layout_make 12-14 fsync_fast equiv EQUIV_NETLIST=build/fsync_fast/place.v $equiv_options \
+    > "$out/equiv-fast.log" 2>&1 &
+equiv_fast_pid=$!
+wait $equiv_pid
 report equiv $?
+wait $equiv_fast_pid
+report equiv-fast $?
 
-grep -E '^(PASS|FAIL|ERROR|SIGNOFF) ' "$out/function.log" | sed 's/^/ci: function: /'
+wait $function_pid
+function_status "$out/function.log" $?
+report function $?
+wait $function_fast_pid
+function_status "$out/function-fast.log" $?
+report function-fast $?
+
+for name in function function-fast; do
+    grep -E '^(PASS|FAIL|ERROR|SIGNOFF) |^ +note: ' "$out/$name.log" | sed "s/^/ci: $name: /"
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
