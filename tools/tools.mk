@@ -52,10 +52,12 @@ EQUIV_IGNORE ?= sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_1 sky130_fd
 
 # A stamp holds the sums of a step's inputs and changes only when their content does, so make reruns a
 # step on an edit and not on a touch.
+# The sums go to a file of the call's own first, since two makes of the two configurations may stamp
+# the shared set-up at the same moment.
 define stamp
 	@mkdir -p $(@D)
-	@{ $(SHA256) $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && { $(SHA256) $(1); echo '$(2)'; } > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 kit: $(KIT_VALUES)
