@@ -81,6 +81,33 @@ of 1.8 V), at its middle. We therefore take the block's share as
 about 2.55% of the 3% limit for its own grid up to the strap ends. A strap
 fed from one end only would drop about 1.6% by itself.
 
+The workload's power splits as below. The split groups sign-off's own power
+of each instance by its cell (``make power-split``), and adds the 5 mW per
+SRAM that the limits assume on top of the SRAM's Liberty power, as sign-off
+does. Clock-tree cells and clock-gate copies count as the clock network,
+flip-flops as registers, and every other cell as logic. Every group but
+leakage is internal and switching power. All figures are estimates, because
+the SRAM's view is typical only and the activity comes from a simulation
+without cell delays, which leaves glitches out.
+
+.. table:: Power on the sign-off workload by group, in mW (estimates)
+
+   =========================  ==========================  ==================================
+   Group                      ``fsync``, release 1.0      ``fsync_fast``, first routed layout
+   =========================  ==========================  ==================================
+   clock network              19.38                       22.70
+   registers                  17.13                       26.23
+   combinational logic        14.69                       24.05
+   SRAMs, Liberty             17.69                       17.70
+   SRAMs, assumed 8 x 5 mW    40.00                       40.00
+   leakage                    0.14                        0.14
+   total                      109.03                      130.82
+   =========================  ==========================  ==================================
+
+About 0.46 mW of the clock figure of ``fsync`` is clock buffers and
+inverters that repair and synthesis placed on data nets, which the split by
+cell cannot tell from the tree.
+
 Clocks
 ------
 
@@ -262,6 +289,77 @@ of the corner with ``read_spef -path`` for the instance. The fill and tap
 cells in it have no timing view and stay empty. With ``fsync.v`` the timer
 warns about the antenna diodes that the SPEF names, which changes nothing.
 For LVS at the top, take ``fsync_lvs.v`` with ``final.gds``.
+
+The grade fsync_fast
+--------------------
+
+``fsync_fast`` is the same block at one transform per cycle, 16 Msym/s. It
+has the same ports, pin sides, grid, clock structure, constraints and port
+budgets, and everything above holds for it but for the figures below. Its
+views are built by ``make CONFIG=fsync_fast views`` into
+``build/fsync_fast/views/`` under the same names, since the module is
+``fsync`` in both.
+
+The figures of this section were measured on the first routed layout of
+``fsync_fast`` and its sign-off run.
+
+The outline is 3,496.46 by 1,748.96 um, 49.68 um wider and 24.48 um taller
+than ``fsync``, so the two grades are not drop-in replacements for each
+other at the top.
+
+.. table:: Pin map of fsync_fast (positions measured)
+
+   ==========================================  =====  =====  ==========================
+   Pins                                        Edge   Layer  Span along the edge (um)
+   ==========================================  =====  =====  ==========================
+   ``in_valid``, ``in_tag``, ``in_i``,         west   met3   y 899.1 to 1,040.9
+   ``in_q``, ``in_ready``
+   ``out_valid``, ``out_ready``, ``out_sof``,  east   met3   y 828.4 to 877.7
+   ``out_i``, ``out_q``
+   ``seed_bin``, ``seed_corr_i``,              east   met3   y 984.8 to 1,280.2
+   ``seed_corr_q``, ``seed_pls``
+   ``clk_rpt``, ``rst_rpt_n``, ``rpt_valid``,  north  met2   x 1,724.2 to 1,812.7
+   ``rpt_ready``, ``rpt_data``
+   ``clk_sym``, ``rst_sym_n``                  south  met2   x 144.6 to 145.7
+   ``scan_en``, ``test_mode``, ``scan_in``,    south  met2   x 1,683.8 to 1,812.7
+   ``scan_out``
+   ==========================================  =====  =====  ==========================
+
+The met5 supply straps are 3,486.34 um long, 63 of ``vccd1`` and 64 of
+``vssd1``. Sign-off's static IR drop of the block is 0.036% on the worse
+rail (0.64 mV) on a workload power of 130.8 mW (estimate). Each strap is
+62 ohm and carries about 1.15 mA (72.7 mA over 63 straps), so fed at both
+ends it drops 9.0 mV (0.50%) at its middle. The block's share is therefore
+about 0.54% per rail (estimate), which leaves the top about 2.46%.
+
+.. table:: Clock arrival of fsync_fast at the registers and SRAMs, from the clock pin, in ns (measured)
+
+   ===========  ======  =============  ============================  ===========================
+   Clock        Corner  Mean arrival   Earliest and latest, no       Earliest and latest, with
+                                       derate                        5% derate
+   ===========  ======  =============  ============================  ===========================
+   ``clk_sym``  ss      3.125          2.969, 3.281                  2.781, 3.443
+   ``clk_sym``  ff      1.214          1.153, 1.275                  1.088, 1.323
+   ``clk_rpt``  ss      0.578          0.549, 0.606                  0.547, 0.608
+   ``clk_rpt``  ff      0.231          0.219, 0.242                  0.218, 0.243
+   ===========  ======  =============  ============================  ===========================
+
+The latest ``clk_sym`` arrival is 3.54 ns by the project's own check, and
+the pin loads are 8.9 fF on ``clk_sym`` and 10.7 fF on ``clk_rpt`` at ss.
+
+.. table:: Scan chains of fsync_fast (lengths measured)
+
+   =========  =====  =========  =====  =========  =====
+   Chain      Flops  Chain      Flops  Chain      Flops
+   =========  =====  =========  =====  =========  =====
+   0          1,410  3          1,406  6          1,405
+   1          1,415  4          1,405  7          1,404
+   2          1,405  5          1,404  8          38
+   =========  =====  =========  =====  =========  =====
+
+The chains hold 11,292 flops, and loading the longest takes 1,415 shift
+cycles, or 71 us at 20 MHz. Chain 8 is on ``clk_rpt`` and the others on
+``clk_sym``, as in ``fsync``.
 
 Limitations
 -----------
