@@ -71,8 +71,8 @@ and 3.51 ns trees.
 Release build
 -------------
 
-The release build of 3841899 (``/var/cache/fsync/release.log`` and
-``release-build/fsync``, 2026-12-21) built the chosen structure. Its clock
+The release build of 3841899 (its log and
+its build folder, 2026-12-21) built the chosen structure. Its clock
 stage gives the same 3.51 ns as the trial:
 
 .. code-block:: text

@@ -56,7 +56,7 @@ predicts), and wires alone 81.1% before the fit.
    met4   0.891, 1.050                  0.897, 1.052
    =====  ============================  ==============================
 
-The release build of 3841899 (2026-12-21, ``/var/cache/fsync/release.log``)
+The release build of 3841899 (2026-12-21, its log)
 checked the estimate against sign-off's own SPEF:
 
 .. code-block:: text

@@ -58,7 +58,7 @@ marker:
            note: density was not checked
 
    (report.json of that run, check drc)
-   deck: ran 236 KLayout rules; markers in /var/cache/fsync/release-build/signoff/fsync/drc
+   deck: ran 236 KLayout rules; markers in build/signoff/fsync/drc
    drc_violations: 0
 
 The final netlist of release 1.0 holds 4 and2_0 and 122 conb_1, counted in

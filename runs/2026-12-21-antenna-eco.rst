@@ -7,7 +7,7 @@ left seven gate pins over the antenna limit. Commit 8ecf547 (2026-12-21
 00:06) gave such pins a buffer. On the final build of 3841899 the ECO
 repaired 135 pins, then 7, and then found none. Nothing was kept of the
 first build's logs or database. The release build's folder
-(``/var/cache/fsync/release-build``) holds the final build of 3841899 only.
+of that time holds the final build of 3841899 only.
 The first build's figures come from the message of 8ecf547 and from
 ``runs/2026-12-21-release-1.0.rst``.
 
@@ -46,8 +46,8 @@ the list. A release run on the same layout passed (SIGNOFF PASS, 29 passed).
 Both results come from the release record. Their logs and figures, ECO
 counts included, were not kept.
 
-The final build of 3841899 (``/var/cache/fsync/release.log``,
-``release-build/fsync/logs/eco.log`` and ``reports/eco_antennas_*.log``):
+The final build of 3841899 (its log,
+``logs/eco.log`` and ``reports/eco_antennas_*.log``):
 
 .. code-block:: text
 
