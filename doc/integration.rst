@@ -10,8 +10,8 @@ south edge. It has two clocks, ``clk_sym`` at 80 MHz and ``clk_rpt`` at
 and ``vssd1``. This page gives what the top level must provide and what it
 gets. The ports themselves are described in the interface description.
 
-Figures marked as measured come from the routed block of release 1.0, from
-which the views were built. They move with each new layout, ``make views``
+Figures marked as measured come from the routed block of release 1.1,
+whose ``fsync`` layout is that of release 1.0, and from its views. They move with each new layout, ``make views``
 measures them again, and ``build/fsync/views/check/figures.txt`` collects the
 chain lengths, clock arrivals and check results of the last build.
 
@@ -93,7 +93,7 @@ without cell delays, which leaves glitches out.
 .. table:: Power on the sign-off workload by group, in mW (estimates)
 
    =========================  ==========================  ==================================
-   Group                      ``fsync``, release 1.0      ``fsync_fast``, first routed layout
+   Group                      ``fsync``, release 1.1      ``fsync_fast``, release 1.1
    =========================  ==========================  ==================================
    clock network              19.38                       22.70
    registers                  17.13                       26.23
@@ -300,8 +300,8 @@ views are built by ``make CONFIG=fsync_fast views`` into
 ``build/fsync_fast/views/`` under the same names, since the module is
 ``fsync`` in both.
 
-The figures of this section were measured on the first routed layout of
-``fsync_fast`` and its sign-off run.
+The figures of this section were measured on the layout of ``fsync_fast``
+in release 1.1 and its sign-off run.
 
 The outline is 3,496.46 by 1,748.96 um, 49.68 um wider and 24.48 um taller
 than ``fsync``, so the two grades are not drop-in replacements for each
@@ -364,8 +364,9 @@ cycles, or 71 us at 20 MHz. Chain 8 is on ``clk_rpt`` and the others on
 Limitations
 -----------
 
-These figures are from the sign-off run of release 1.0 and from the view
-build on the same layout.
+These figures are from the sign-off run of ``fsync`` in release 1.1 and from
+the view build on the same layout. Those of ``fsync_fast`` are in the run
+record of release 1.1.
 
 * Setup slack is +0.839 ns at ss and hold slack +0.141 ns at ff, both modes
   (estimates, since the SRAM's view is typical only).

@@ -22,3 +22,4 @@ antenna-first-release-build,,3d54c70,eco,,,,,,,"first build of release 1.0 in a 
 antenna-earlier-signoff,2026-12-21,8ecf547,signoff,,,,,,,"routed database of the 3d54c70 build with the ECO of 8ecf547 (buffer beside a gate that still breaks the rule), then make signoff: failed only on the npc.2 row of signoff/pending, read before 8cc2a16; release run on that layout SIGNOFF PASS, 29 passed (release-1.0 record); ECO, antenna and DRC figures not kept"
 antenna-eco-release,2026-12-21,3841899,eco,0.697,0.000,0.146,,,,"release build ECO: 10 pins over a limit at its start by sign-off's kind of check; 135 gate pins within 10% repaired, 813 nets touched; round 1: 7 pins still over, a buffer each, 16 nets touched; round 2: 0; 0 pins over at the end, 0 router violations; sign-off antenna 0 nets"
 fsync_fast-first-signoff,2026-12-21,17dd004,signoff,0.870,0.000,0.138,0,0,758585,"one transform per cycle, 45203 cells synthesized; die 3496.46 x 1748.96 um; whole sign-off with --record: SIGNOFF PASS, 29 passed; own checks all pass: clk_sym insertion 3.537 ns, skew 0.364 ns, net cap 94.1%, total -1.4%, paths +1.6%, four margins met; power 130.82 mW (estimate)"
+release-1.1,2026-12-21,4b5ceca,signoff,0.839,0.000,0.141,0,0,657666,"fsync and fsync_fast side by side in one make signoff from a clean clone (72 min): SIGNOFF PASS 29 passed each; release runs SIGNOFF PASS 30 passed each; fsync layout identical to release 1.0; fsync_fast setup +0.870 ns, hold +0.138 ns, cell area 758585 um2, own checks all pass on both"
