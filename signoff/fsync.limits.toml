@@ -86,3 +86,9 @@ max = 10.0
 [[goal]]
 figure = "die_area_um2"
 max = 5944000
+
+# power on the sign-off workload at tt, SRAMs at their Liberty power plus the assumed 5 mW each
+# (109.03 mW at release 1.1)
+[[goal]]
+figure = "power_mw"
+max = 90.0

@@ -81,7 +81,13 @@ load_ff = 20.0
 figure = "bench_cycles_per_lag"
 max = 5.0
 
-# outline at 46% starting utilization, 2:1 (3,497.84 x 1,748.96 um for the one-cycle netlist at the first RTL freeze)
+# outline at 46% starting utilization, 2:1, held at release 1.1's (3,496.46 x 1,748.96 um)
 [[goal]]
 figure = "die_area_um2"
-max = 6117600
+max = 6115200
+
+# power on the sign-off workload at tt, SRAMs at their Liberty power plus the assumed 5 mW each
+# (130.82 mW at release 1.1)
+[[goal]]
+figure = "power_mw"
+max = 112.0
