@@ -60,5 +60,6 @@ signoff-config: final gds
 	  $(MAKE) own-checks CHECK_SPEF=$(SIGNOFF_SPEF) CHECK_DB=$(LAYOUT_DIR)/final.odb || status=1; \
 	  $(MAKE) report-paths CHECK_SPEF=$(SIGNOFF_SPEF) CHECK_DB=$(LAYOUT_DIR)/final.odb || status=1; \
 	  $(MAKE) power-split || status=1; \
+	  $(MAKE) power-table || status=1; \
 	  $(MAKE) views || status=1; \
 	  exit $$status

@@ -63,6 +63,14 @@ power-split:
 	@rm -f $(CHECK_DIR)/power/power_split.txt
 	$(PYTHON) scripts/power_split.py $(POWER_TABLE) --limits $(POWER_LIMITS) --out $(CHECK_DIR)/power/power_split.txt
 
+# Power by unit and kind, with the load share of each register group and SRAM
+POWER_RUN ?= build/signoff/$(CONFIG)
+
+.PHONY: power-table
+power-table:
+	@rm -f $(CHECK_DIR)/power/power_table.txt
+	$(PYTHON) scripts/power_table.py $(POWER_RUN) --out $(CHECK_DIR)/power/power_table.txt
+
 # Every check on the newest database, then the summary against signoff/pending
 OWN_CHECKS := check-scan-ports check-clock check-estimate check-margins scan-shift four-state
 OWN_RESULTS := scan_ports=$(CHECK_DIR)/scan_ports/scan_ports.txt clock=$(CHECK_DIR)/clock/clock.txt estimate=$(CHECK_DIR)/estimate/estimate.txt \
