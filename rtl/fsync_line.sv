@@ -73,6 +73,10 @@ module fsync_line #(
   logic        sof_clock;
   logic        sof_word_clock;
   logic        output_word_clock;
+  logic        window_address_load;
+  logic        output_address_load;
+  logic        window_address_clock;
+  logic        output_address_clock;
 
   // Lag steps
   always_ff @(posedge clock or negedge rst_n) begin
@@ -109,22 +113,39 @@ module fsync_line #(
   end
 
   // Segment addresses
+  assign window_address_load = window_shift | pair_write;
+  assign output_address_load = window_address_load | output_setup;
+
+  fsync_clock_gate window_address_gate (
+    .clock       (clock),
+    .enable      (window_address_load),
+    .test_enable (scan_en),
+    .gated_clock (window_address_clock)
+  );
+
   for (genvar s = 0; s < 3; s++) begin : g_window_segment
-    always_ff @(posedge clock) begin
+    always_ff @(posedge window_address_clock) begin
       if (window_shift) begin
         line_address[s] <= pair_address(seq[10:0], 11'(WriteDelay[s]));
-      end else if (pair_write) begin
+      end else begin
         line_address[s] <= line_address[s] - 10'((TapDelay[s] - WriteDelay[s]) / 2);
       end
     end
   end
 
-  always_ff @(posedge clock) begin
+  fsync_clock_gate output_address_gate (
+    .clock       (clock),
+    .enable      (output_address_load),
+    .test_enable (scan_en),
+    .gated_clock (output_address_clock)
+  );
+
+  always_ff @(posedge output_address_clock) begin
     if (window_shift) begin
       line_address[3] <= pair_address(seq[10:0], 11'(WriteDelay[3]));
     end else if (pair_write) begin
       line_address[3] <= line_address[3] - 10'((TapDelay[3] - WriteDelay[3]) / 2);
-    end else if (output_setup) begin
+    end else begin
       line_address[3] <= pair_address(seq[10:0], 11'(OutputDelay));
     end
   end
@@ -148,6 +169,7 @@ module fsync_line #(
     for (genvar b = 0; b < 2; b++) begin : g_bank
       fsync_sram sram (
         .clock      (clock),
+        .scan_en    (scan_en),
         .select     (segment_select[s] && segment_address[s][9] == 1'(b)),
         .write      (pair_write),
         .address    (segment_address[s][8:0]),

@@ -2,6 +2,7 @@
 
 module fsync_sram (
   input  logic        clock,
+  input  logic        scan_en,
   input  logic        select,
   input  logic        write,
   input  logic [8:0]  address,
@@ -13,13 +14,25 @@ module fsync_sram (
   logic        write_n;
   logic [31:0] macro_data;
   logic        reading;
+  logic        macro_clock;
+  logic        data_clock;
 
   assign chip_select_n = ~select;
   assign write_n = ~write;
 
+  // The macro's view charges every clock edge, selected or not, so the
+  // macro is clocked only in the cycles of its accesses. The gate passes the
+  // falling edge after an access too, which is when the read data comes.
+  fsync_clock_gate macro_gate (
+    .clock       (clock),
+    .enable      (select),
+    .test_enable (scan_en),
+    .gated_clock (macro_clock)
+  );
+
   // Port 1 is tied off and its output left open.
   sky130_sram_2kbyte_1rw1r_32x512_8 macro (
-    .clk0   (clock),
+    .clk0   (macro_clock),
     .csb0   (chip_select_n),
     .web0   (write_n),
     .wmask0 (4'b1111),
@@ -39,10 +52,15 @@ module fsync_sram (
     reading <= select & ~write;
   end
 
-  always_ff @(posedge clock) begin
-    if (reading) begin
-      read_data <= macro_data;
-    end
+  fsync_clock_gate data_gate (
+    .clock       (clock),
+    .enable      (reading),
+    .test_enable (scan_en),
+    .gated_clock (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    read_data <= macro_data;
   end
 
 endmodule
