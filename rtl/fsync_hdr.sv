@@ -80,6 +80,8 @@ module fsync_hdr (
   logic        restore;
   logic        last_step;
   logic        cordic_start;
+  logic        datapath_load;
+  logic        datapath_clock;
 
   logic [5:0]  words_left;
   logic        request_stale;
@@ -256,7 +258,21 @@ module fsync_hdr (
 
   assign busy = state != IDLE;
 
-  always_ff @(posedge clock) begin
+  // Datapath clock
+  // Every register below that has no reset is read only while the decoder is
+  // busy, and at least three cycles after its start, so its clock stops while
+  // the decoder is idle. The valid flags keep it running for any word or sum
+  // still in flight.
+  assign datapath_load = busy || start || read_valid || word_ready || v_valid;
+
+  fsync_clock_gate datapath_gate (
+    .clock       (clock),
+    .enable      (datapath_load),
+    .test_enable (scan_en),
+    .gated_clock (datapath_clock)
+  );
+
+  always_ff @(posedge datapath_clock) begin
     if (start) begin
       lag <= start_lag[10:0];
     end
@@ -312,7 +328,7 @@ module fsync_hdr (
   assign sof_bit = k_in < 7'd26 && SOF[sof_index];
   assign rotation = {sof_bit, k_in[0]} + phase[15:14];
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge datapath_clock) begin
     if (accept) begin
       word <= read_data;
     end
@@ -339,7 +355,7 @@ module fsync_hdr (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge datapath_clock) begin
     if (load) begin
       phase <= '0;
     end else if (word_ready) begin
@@ -371,7 +387,7 @@ module fsync_hdr (
   end
 
   // derotation
-  always_ff @(posedge clock) begin
+  always_ff @(posedge datapath_clock) begin
     u_i <= turn_i;
     u_q <= turn_q;
     cosine <= SINE[7'd64 - {1'b0, phase[13:8]}];
@@ -408,7 +424,7 @@ module fsync_hdr (
   assign addend_i = state == PRODUCTS ? 14'(c1_i) : 14'(v_i);
   assign addend_q = state == PRODUCTS ? 14'(c1_q) : 14'(v_q);
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge datapath_clock) begin
     if (v_valid && k_out < 7'd26) begin
       acc_i <= (restart_sum ? 14'sd0 : acc_i) + addend_i;
       acc_q <= (restart_sum ? 14'sd0 : acc_q) + addend_q;
@@ -461,7 +477,7 @@ module fsync_hdr (
 
   // Each product is split at bit 8 of the second operand, so the partial
   // products and their sum take one stage each.
-  always_ff @(posedge clock) begin
+  always_ff @(posedge datapath_clock) begin
     high_0 <= operand_a0 * signed'(operand_b0[15:8]);
     low_0 <= operand_a0 * signed'({1'b0, operand_b0[7:0]});
     high_1 <= operand_a1 * signed'(operand_b1[15:8]);
@@ -489,7 +505,7 @@ module fsync_hdr (
   assign clockwise = !y[16];
   assign residual = 16'(signed'(result[29:16]));
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge datapath_clock) begin
     if (state == PRODUCTS && count == 8'd4 && !second_trial) begin
       energy_saved <= result[24:0];
       x_saved <= x[15:0];
@@ -524,7 +540,7 @@ module fsync_hdr (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge datapath_clock) begin
     if (load && !fine) begin
       step <= {trial_bin, 11'd0};
     end else if (state == FREQUENCY && count == 8'd2) begin
@@ -636,7 +652,7 @@ module fsync_hdr (
   // maximum search
   assign index = 7'(count - 8'd41);
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge datapath_clock) begin
     magnitude <= 16'(transform[16] ? -transform : transform);
     negative <= transform[16];
     if (state == SYMBOLS) begin
