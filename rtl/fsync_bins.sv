@@ -120,8 +120,9 @@ module fsync_bins #(
     // strictly larger to win, which gives a tie to the lowest bin.
     logic [19:0] group_metric [4];
     logic [1:0]  group_bin [4];
+    logic        group_clock;
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge group_clock) begin
         for (int g = 0; g < 4; g++) begin
             logic [19:0] low;
             logic [19:0] high;
@@ -144,8 +145,9 @@ module fsync_bins #(
     // Bin maximum, second cycle: the best group
     logic [19:0] metric;
     logic [3:0]  metric_bin;
+    logic        metric_clock;
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge metric_clock) begin
         logic [19:0] low;
         logic [19:0] high;
         logic [2:0]  low_bin;
@@ -201,17 +203,47 @@ module fsync_bins #(
         end
     end
 
+    // The bin maximum is read only when metric_ready, so its two stages load
+    // only in the cycles that lead there, and the comparators stay quiet.
+    fsync_clock_gate u_group_gate (
+        .clock       (clock),
+        .enable      (last_accumulated),
+        .test_enable (scan_en),
+        .gated_clock (group_clock)
+    );
+
+    fsync_clock_gate u_metric_gate (
+        .clock       (clock),
+        .enable      (metric_load),
+        .test_enable (scan_en),
+        .gated_clock (metric_clock)
+    );
+
     // Lag fields are sampled in cycle 2. At one transform per cycle three lags can be in
     // flight, so they move on in cycles 7 and 12. At two cycles per transform the next lag
     // starts in cycle 12 at the earliest, and they move on once, in cycle 9.
     logic [36:0] lag_sampled;
     logic [36:0] lag_decided;
+    logic        sampled_clock;
+    logic        decided_clock;
 
-    always_ff @(posedge clock) begin
-        if (lag_start) begin
-            lag_sampled <= {lag_enable, lag_seq, threshold};
-        end
+    fsync_clock_gate u_sampled_gate (
+        .clock       (clock),
+        .enable      (lag_start),
+        .test_enable (scan_en),
+        .gated_clock (sampled_clock)
+    );
+
+    always_ff @(posedge sampled_clock) begin
+        lag_sampled <= {lag_enable, lag_seq, threshold};
     end
+
+    fsync_clock_gate u_decided_gate (
+        .clock       (clock),
+        .enable      (transform_last),
+        .test_enable (scan_en),
+        .gated_clock (decided_clock)
+    );
 
     if (TRANSFORM_CYCLES == 1) begin : three_lags
         logic [4:0]  start_delay;
@@ -225,19 +257,25 @@ module fsync_bins #(
             end
         end
 
-        always_ff @(posedge clock) begin
-            if (start_delay[4]) begin
-                lag_middle <= lag_sampled;
-            end
-            if (transform_last) begin
-                lag_decided <= lag_middle;
-            end
+        logic        middle_clock;
+
+        fsync_clock_gate u_middle_gate (
+            .clock       (clock),
+            .enable      (start_delay[4]),
+            .test_enable (scan_en),
+            .gated_clock (middle_clock)
+        );
+
+        always_ff @(posedge middle_clock) begin
+            lag_middle <= lag_sampled;
+        end
+
+        always_ff @(posedge decided_clock) begin
+            lag_decided <= lag_middle;
         end
     end else begin : two_lags
-        always_ff @(posedge clock) begin
-            if (transform_last) begin
-                lag_decided <= lag_sampled;
-            end
+        always_ff @(posedge decided_clock) begin
+            lag_decided <= lag_sampled;
         end
     end
 
@@ -278,12 +316,19 @@ module fsync_bins #(
         end
     end
 
-    always_ff @(posedge clock) begin
-        if (start_candidate) begin
-            cand_lag <= decided_seq;
-            cand_bin <= metric_bin;
-            cand_metric <= metric;
-        end
+    logic candidate_clock;
+
+    fsync_clock_gate u_candidate_gate (
+        .clock       (clock),
+        .enable      (start_candidate),
+        .test_enable (scan_en),
+        .gated_clock (candidate_clock)
+    );
+
+    always_ff @(posedge candidate_clock) begin
+        cand_lag <= decided_seq;
+        cand_bin <= metric_bin;
+        cand_metric <= metric;
     end
 
     // Transform flags
