@@ -63,6 +63,9 @@ module fsync_cfg #(
   logic        waiting;
   logic [17:0] code_index;
   logic [19:0] next_threshold;
+  logic        packet_load;
+  logic        packet_clock_on;
+  logic        packet_clock;
 
   assign packet_done = cfg_accept && beat == 2'd3;
 
@@ -84,13 +87,27 @@ module fsync_cfg #(
     end
   end
 
+  // The gates of registers with a reset stay open while the reset is asserted,
+  // so that these registers also take it on the clock, as they did without a
+  // gate. Simulators that start in two states see no reset edge at time zero.
+  //
   // Fields go straight into the packet registers. A packet that begins while
   // another waits can never be accepted, because the swap needs a symbol and a
   // symbol discards the partial packet, so the waiting values are safe.
-  always_ff @(posedge clock or negedge rst_n) begin
+  assign packet_load = cfg_accept && !waiting;
+  assign packet_clock_on = packet_load || !rst_n;
+
+  fsync_clock_gate u_packet_gate (
+    .clock       (clock),
+    .enable      (packet_clock_on),
+    .test_enable (scan_en),
+    .gated_clock (packet_clock)
+  );
+
+  always_ff @(posedge packet_clock or negedge rst_n) begin
     if (!rst_n) begin
       code_index <= 18'd0;
-    end else if (cfg_accept && !waiting) begin
+    end else begin
       if (beat == 2'd0) begin
         code_index[17:16] <= cfg_word[1:0];
       end
@@ -100,24 +117,30 @@ module fsync_cfg #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (cfg_accept && !waiting) begin
-      if (beat == 2'd2) begin
-        next_threshold[19:16] <= cfg_word[3:0];
-      end
-      if (beat == 2'd3) begin
-        next_threshold[15:0] <= cfg_word;
-      end
+  always_ff @(posedge packet_clock) begin
+    if (beat == 2'd2) begin
+      next_threshold[19:16] <= cfg_word[3:0];
+    end
+    if (beat == 2'd3) begin
+      next_threshold[15:0] <= cfg_word;
     end
   end
 
   // Swap count
   logic [12:0] swap_count;
   logic        swap;
+  logic        swap_clock;
 
   assign swap = waiting && sym_accept && swap_count == SWAP_SYMBOL;
 
-  always_ff @(posedge clock or negedge rst_n) begin
+  fsync_clock_gate u_swap_gate (
+    .clock       (clock),
+    .enable      (packet_done || waiting || !rst_n),
+    .test_enable (scan_en),
+    .gated_clock (swap_clock)
+  );
+
+  always_ff @(posedge swap_clock or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b0;
       swap_count <= 13'd0;
@@ -141,6 +164,8 @@ module fsync_cfg #(
   logic [1:0]  block;
   logic        scan_last;
   logic        finished;
+  logic        generator_load;
+  logic        generator_clock;
 
   assign start = start_pending && generator_state == IDLE;
   assign scan_last = generator_state == SCAN && block == 2'd3 && offset == PERIOD_LAST;
@@ -155,7 +180,18 @@ module fsync_cfg #(
     end
   end
 
-  always_ff @(posedge clock or negedge rst_n) begin
+  // The generator runs for a few thousand cycles after each packet and is
+  // idle the rest of the time.
+  assign generator_load = start || generator_state != IDLE || !rst_n;
+
+  fsync_clock_gate u_generator_gate (
+    .clock       (clock),
+    .enable      (generator_load),
+    .test_enable (scan_en),
+    .gated_clock (generator_clock)
+  );
+
+  always_ff @(posedge generator_clock or negedge rst_n) begin
     if (!rst_n) begin
       generator_state <= IDLE;
       jumps_left <= 9'd0;
@@ -211,7 +247,7 @@ module fsync_cfg #(
   logic [17:0] y_state;
   logic [17:0] y_shifted;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge generator_clock) begin
     if (start) begin
       x_state <= X_START;
       x_shifted <= X_HALF;
@@ -267,10 +303,19 @@ module fsync_cfg #(
     end
   end
 
-  always_ff @(posedge clock or negedge rst_n) begin
+  logic threshold_clock;
+
+  fsync_clock_gate u_threshold_gate (
+    .clock       (clock),
+    .enable      (swap || !rst_n),
+    .test_enable (scan_en),
+    .gated_clock (threshold_clock)
+  );
+
+  always_ff @(posedge threshold_clock or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= RESET_THRESHOLD;
-    end else if (swap) begin
+    end else begin
       threshold <= next_threshold;
     end
   end
