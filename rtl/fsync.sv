@@ -99,20 +99,36 @@ module fsync #(
   logic        lag_start;
   logic [15:0] lag_seq;
   logic        lag_enable;
+  logic        symbol_clock;
+  logic        count_clock;
 
-  always_ff @(posedge clk_sym) begin
-    if (sym_accept) begin
-      symbol <= {in_i, in_q};
-    end
+  fsync_clock_gate u_symbol_gate (
+    .clock       (clk_sym),
+    .enable      (sym_accept),
+    .test_enable (scan_en),
+    .gated_clock (symbol_clock)
+  );
+
+  always_ff @(posedge symbol_clock) begin
+    symbol <= {in_i, in_q};
   end
 
   // seq holds the number of the newest symbol and starts at all ones, so the
-  // first symbol after a reset gets 0.
-  always_ff @(posedge clk_sym or negedge rst_n) begin
+  // first symbol after a reset gets 0. Its gate stays open in reset, so that
+  // seq and fill also take the reset on the clock, as they did without a gate.
+  // Simulators that start in two states see no reset edge at time zero.
+  fsync_clock_gate u_count_gate (
+    .clock       (clk_sym),
+    .enable      (sym_accept || !rst_n),
+    .test_enable (scan_en),
+    .gated_clock (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
     if (!rst_n) begin
       seq <= '1;
       fill <= '0;
-    end else if (sym_accept) begin
+    end else begin
       seq <= seq + 16'd1;
       if (fill != OUTPUT_FILL) begin
         fill <= fill + 13'd1;
@@ -338,6 +354,8 @@ module fsync #(
   logic        head_sof;
   logic        tail_sof;
   logic        sof_to_head;
+  logic        head_clock;
+  logic        tail_clock;
 
   assign pop = out_valid && out_ready;
   assign push_head = push && (count == 2'd0 || (count == 2'd1 && pop));
@@ -365,15 +383,26 @@ module fsync #(
     end
   end
 
-  always_ff @(posedge clk_sym) begin
-    if (push_head) begin
-      head_symbol <= tap_symbol;
-    end else if (pop) begin
-      head_symbol <= tail_symbol;
-    end
-    if (push_tail) begin
-      tail_symbol <= tap_symbol;
-    end
+  fsync_clock_gate u_head_gate (
+    .clock       (clk_sym),
+    .enable      (push_head || pop),
+    .test_enable (scan_en),
+    .gated_clock (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_symbol <= push_head ? tap_symbol : tail_symbol;
+  end
+
+  fsync_clock_gate u_tail_gate (
+    .clock       (clk_sym),
+    .enable      (push_tail),
+    .test_enable (scan_en),
+    .gated_clock (tail_clock)
+  );
+
+  always_ff @(posedge tail_clock) begin
+    tail_symbol <= tap_symbol;
   end
 
   assign out_valid = count != 2'd0;
@@ -413,6 +442,7 @@ module fsync #(
   fsync_report u_report (
     .clk_sym        (clk_sym),
     .rst_sym_n      (rst_n),
+    .scan_en        (scan_en),
     .report_push    (pop && head_sof),
     .report_bin     (seed_bin),
     .report_pls     (seed_pls),

@@ -5,6 +5,7 @@
 module fsync_report (
   input  logic        clk_sym,
   input  logic        rst_sym_n,
+  input  logic        scan_en,
   input  logic        report_push,
   input  logic [4:0]  report_bin,
   input  logic [7:0]  report_pls,
@@ -28,6 +29,8 @@ module fsync_report (
   logic        acknowledge_seen;
   logic        load;
   logic [31:0] crossing;
+  logic        report_clock;
+  logic        crossing_clock;
 
   assign load = waiting && !request && !acknowledge_seen && settle == 3'd0;
 
@@ -41,10 +44,15 @@ module fsync_report (
     end
   end
 
-  always_ff @(posedge clk_sym) begin
-    if (report_push) begin
-      waiting_report <= {report_bin, report_pls, report_metric};
-    end
+  fsync_clock_gate u_report_gate (
+    .clock       (clk_sym),
+    .enable      (report_push),
+    .test_enable (scan_en),
+    .gated_clock (report_clock)
+  );
+
+  always_ff @(posedge report_clock) begin
+    waiting_report <= {report_bin, report_pls, report_metric};
   end
 
   always_ff @(posedge clk_sym or negedge rst_sym_n) begin
@@ -69,10 +77,15 @@ module fsync_report (
 
   // Data register and request. The data register has no reset, so that a
   // word already requested stays whole through a reset of clk_sym.
-  always_ff @(posedge clk_sym) begin
-    if (load) begin
-      crossing <= {lost_flag, dropped_flag, waiting_report};
-    end
+  fsync_clock_gate u_crossing_gate (
+    .clock       (clk_sym),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clock (crossing_clock)
+  );
+
+  always_ff @(posedge crossing_clock) begin
+    crossing <= {lost_flag, dropped_flag, waiting_report};
   end
 
   always_ff @(posedge clk_sym or negedge rst_sym_n) begin
