@@ -7,7 +7,12 @@ PLATFORM = sky130hd
 THREADS = 12
 
 # floorplan
+# The outline is the released one, sized at the first RTL freeze to 46% of the
+# core for the cells and macros of that netlist at 2:1. The floorplan check
+# holds the starting utilization of each new netlist within 0.5 of 46%.
 SITE = unithd
+DIE_WIDTH = 3446.78
+DIE_HEIGHT = 1724.48
 CORE_UTILIZATION = 46
 DIE_ASPECT = 2
 CORE_MARGIN = 5

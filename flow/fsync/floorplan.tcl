@@ -31,21 +31,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-
-# The die is aspect by 1 with the core a margin inside it, so its height h
-# solves (aspect h - 2 margin)(h - 2 margin) = core area.
-set aspect $::env(DIE_ASPECT)
+# The outline is the one released for the configuration, set in its
+# settings, with the core a margin inside it on the site and row grid.
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set margin [expr {($margin_x + $margin_y) / 2.0}]
-set linear [expr {2.0 * $margin * ($aspect + 1)}]
-set constant [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect * $constant)) / (2.0 * $aspect)}]
-set core_width [snap [expr {$aspect * $die_height - 2.0 * $margin_x}] $site_width]
-set core_height [snap [expr {$die_height - 2.0 * $margin_y}] $row_height]
+set core_width [snap [expr {$::env(DIE_WIDTH) - 2.0 * $margin_x}] $site_width]
+set core_height [snap [expr {$::env(DIE_HEIGHT) - 2.0 * $margin_y}] $row_height]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
+if {abs($die_width - $::env(DIE_WIDTH)) > 0.001 || abs($die_height - $::env(DIE_HEIGHT)) > 0.001} {
+  error [format "floorplan: die %s x %s um is off the site grid (nearest %.2f x %.2f um)" \
+    $::env(DIE_WIDTH) $::env(DIE_HEIGHT) $die_width $die_height]
+}
 
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 $die_width $die_height] \

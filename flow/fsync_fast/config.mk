@@ -9,3 +9,7 @@ include flow/fsync/config.mk
 DESIGN_JSON = designs/fsync_fast.json
 SYN_DIR = build/syn_fast
 BLOCK_DIR = flow/fsync
+
+# The grade's released outline
+DIE_WIDTH = 3496.46
+DIE_HEIGHT = 1748.96
