@@ -1,4 +1,4 @@
-# ECO round on the routed fsync: repairs on extracted wires, and the touched nets routed again
+# ECO round on a routed block: repairs on extracted wires, and the touched nets routed again
 
 read_db $::env(RESULTS)/route.odb
 source $::env(KIT_TCL)

@@ -1,4 +1,4 @@
-# Routing of fsync, in the global or the detail step that ROUTE_STEP names
+# Routing, in the global or the detail step that ROUTE_STEP names
 
 set step $::env(ROUTE_STEP)
 if {$step eq "global"} {
