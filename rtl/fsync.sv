@@ -410,14 +410,15 @@ module fsync #(
   assign out_i = head_symbol[15:8];
   assign out_q = head_symbol[7:0];
 
-  // Seed ports, loaded as a tagged beat reaches the head
+  // Seed ports, loaded as a tagged beat reaches the head. Like the count
+  // gate, the seed gate stays open in reset.
   logic seed_clock;
 
   assign sof_to_head = (push_head && push_sof) || (pop && count == 2'd2 && tail_sof);
 
   fsync_clock_gate u_seed_gate (
     .clock       (clk_sym),
-    .enable      (sof_to_head),
+    .enable      (sof_to_head || !rst_n),
     .test_enable (scan_en),
     .gated_clock (seed_clock)
   );
