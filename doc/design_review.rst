@@ -107,3 +107,40 @@ symbol.
    5   With the sums split over two banks, a maximum that reduced each   low       The maximum compares the sums in bin order,      specification (Pipeline); bench run
        bank first could give a tie between bins 2 and 4 to bin 4.                  whichever bank holds them.                       ``config``
    ==  ================================================================  ========  ===============================================  ==========================================
+
+Review of the power plan
+------------------------
+
+The clock gates added for power (specification, Power) were reviewed by
+working cases through the requirements, the specification's power section
+and the RTL alone. No gate drops a write, a read or a load, and no register
+differs from the ungated design in a cycle in which it is read. The SRAM
+gates give the macros the edges they had for every access, back to back
+included, and scan shift reaches every register and macro through the test
+enable. The first case below was found while the gates were built, before
+the review.
+
+.. table:: Cases of the review of the power plan
+
+   ==  ================================================================  ========  ===============================================  ==========================================
+   #   Failing case                                                      Severity  Fix                                              Covered by
+   ==  ================================================================  ========  ===============================================  ==========================================
+   1   The threshold's gate opens only at the swap, and the testbench's  high      Every gate of registers with an asynchronous     all 16 bench runs of each grade; before
+       simulator starts in two states with the reset already low, so               reset also opens while the reset is asserted,    the fix 7 of 16 failed with false tags
+       no reset edge came. The threshold kept 0 and every frame start              so they take it on the clock as before.
+       with noise was tagged.
+   2   The seed ports' gate, older than the power work, stays closed in  low       Its enable also takes the reset.                 a run of the RTL with a random start and
+       reset. With a random start and the reset held low from time                                                                  the reset low from time zero; the bench
+       zero the ports read 29, 37,817, 2,334 and 177 after the release,                                                             starts with the reset high and passed
+       where the interface gives 0.                                                                                                 before
+   3   In ``fsync_fast`` segment D is read twice in ten cycles, so its   medium    The table gives 0.025 to 0.10 for read data and  power table of the release run (share of
+       read data registers load in 0.10 of the cycles and its address              0.15 to 0.3 for D's address.                     cycles in which each group is clocked)
+       gate opens in 0.30, against 0.03 to 0.06 and 0.1 to 0.2 in the
+       table.
+   4   The bin maximum (112 registers) loaded in every cycle and now     medium    The specification names the bin maximum beside   bench runs (every metric is checked
+       holds between lags, so it too differs from the ungated design,              the decoder's datapath, and says that both are   through the tags and reports); sign-off's
+       where the text named only the decoder's datapath.                           read only in cycles where they agree.            rtl and equiv checks on the netlists
+   5   The power table of release 1.1 added up to 108.93 and 130.71 mW   low       A row for the top-level gates and synchronizers  specification (Power)
+       against totals of 109.03 and 130.82, and the saving counted the             (0.09 and 0.11 mW), and the saving counted at
+       macros' leakage, which no gate removes.                                     2.21 mW a macro.
+   ==  ================================================================  ========  ===============================================  ==========================================

@@ -580,6 +580,112 @@ chain ends on a synchronizer's first stage. Clock gates are sky130 sdlclkp
 cells with ``scan_en`` on the test enable. ``test_mode`` bypasses the reset
 synchronizers.
 
+Power
+-----
+
+Power is judged on the sign-off workload, the testbench's sustained run at
+the full symbol rate (a symbol every ten cycles in ``fsync`` and every five
+in ``fsync_fast``), at tt with the activity of the routed netlist and its
+extracted wires. The specification's limits are 90.0 mW for ``fsync`` and
+112.0 mW for ``fsync_fast``, each counting 5 mW for every SRAM on top of its
+Liberty power. The SRAM view is typical only and charges 13.8 pJ on every
+edge of ``clk0``, selected or not, so the SRAM share of every figure here is
+an estimate.
+
+.. table:: Power of release 1.1 on the sign-off workload, mW
+
+   ================================  =========  ==============
+   Part                              ``fsync``  ``fsync_fast``
+   ================================  =========  ==============
+   SRAMs, Liberty (8 macros)         17.83      17.84
+   clock tree outside the units      13.65      16.60
+   ``u_fft16``                       11.11      19.12
+   ``u_bins``                        7.19       10.41
+   logic without a unit name         7.35       11.12
+   ``u_line`` without the SRAMs      5.01       7.15
+   the other units                   6.79       8.47
+   top-level gates, synchronizers    0.09       0.11
+   SRAMs, assumed                    40.00      40.00
+   total                             109.03     130.82
+   ================================  =========  ==============
+
+The transform, the squarers and the accumulators work in every cycle of the
+workload, so their registers and the tree that clocks them can't be saved
+by gating. The rest of the design loads seldom. Each SRAM was clocked in
+every cycle and selected in 5% of them in ``fsync`` (segment D 7.5%) and 10%
+in ``fsync_fast`` (D 15%), and 1,195 registers on the free clock (1,230)
+took new data in at most a few percent of the cycles, 734 of them as enable
+flops.
+
+So every SRAM clock goes through a clock gate that opens only in the cycles
+in which its port is selected, and the register groups that load seldom
+move from enable flops to a gated clock. The gate enables are the load
+conditions that the registers had, so every register takes the same values
+in the same cycles as before. There are two exceptions, the header
+decoder's datapath and the bin maximum, whose registers had no enable and
+now hold between the cycles in which they are read.
+
+.. table:: Clock gates added for power, with the share of workload cycles in which each opens at release 1.1's activity
+
+   ===========================  =========  ====================================  =================
+   Registers                    Count      Gate enable                           Share, both grades
+   ===========================  =========  ====================================  =================
+   SRAM ``clk0``, per macro     8 pins     its port selected                     0.05 to 0.15
+   SRAM read data, per macro    8 x 32     the cycle after a read                0.025 to 0.10
+   line addresses A to C, D     30, 10     window shift, pair write, and the     0.1 to 0.2,
+                                           output tap's setup for D              0.15 to 0.3
+   decoder datapath             448        decoder busy, its start, or a word    under 0.01
+                                           or sum in flight
+   bin maximum, metric          88, 24     the cycle before each                 0.1 to 0.2
+   lag fields, candidate        111, 40    ``lag_start``, ``transform_last``     0.1 to 0.2,
+                                           (and the middle lag at one cycle),    seldom
+                                           a new candidate
+   generator                    105        its start, or not idle                seldom
+   packet, swap, threshold      38, 14,    a packet beat, a waiting packet, the  seldom
+                                20         swap
+   report word, crossing word   30, 32     a report push, a load                 seldom
+   symbol, sequence and fill    16, 29     an accepted symbol                    0.1 to 0.2
+   output head, tail            16, 16     a push or a pop                       0.1 to 0.2
+   ===========================  =========  ====================================  =================
+
+The decoder's datapath registers without an enable (derotation, products,
+magnitude) are read only while the decoder is busy and at least three cycles
+after its start, so their gate opens while the decoder is busy, at its
+start, and while a word or sum is still in flight. The bin maximum is read
+only when ``metric_ready``, so its two stages load only in the two cycles
+before.
+
+Each macro's clock costs 2 x 13.8 pJ x 80 MHz = 2.21 mW, so we expected the
+SRAM gates to save 8 x 2.21 mW x (1 - selected share), about 16.7 mW in
+``fsync`` and 15.7 mW in ``fsync_fast``. The 1,286 registers
+(1,323) behind the new gates draw some 4.5 mW on the free clock and about a
+tenth of that behind gates, and the clock tree loses as many sinks for about
+250 gate copies, worth 1 to 2 mW. The expected total saving is about 22 mW in
+``fsync`` and 21 mW in ``fsync_fast``. The shares in the table were counted
+from the schedule and from a run of the RTL at the full rate.
+
+Gating rules
+~~~~~~~~~~~~
+
+* Every gate is an sdlclkp behind the clock-gate wrapper, with ``scan_en``
+  on its test enable, so in ``shift`` every register and macro sees every
+  edge, as before.
+* An SRAM's gate passes the rising edge of an access and the falling edge
+  after it, on which the macro drives ``dout0``. With no access in the next
+  cycle the macro sees no edge and ``dout0`` holds, and the read data
+  register loads at that cycle's rising edge on its own gated clock. Back to
+  back accesses see the edges that they saw without the gates.
+* The flow copies every gate to its leaf cluster, so a macro's gate stands
+  at its ``clk0`` pin and the macro is clocked at the depth of the other
+  gated registers, no longer first.
+* A gate of registers with an asynchronous reset also opens while the reset
+  is asserted, so they take the reset on the clock too, as they did without
+  the gate. A simulator that starts in two states sees no reset edge at time
+  zero.
+* Every enable comes from registers of ``clk_sym`` through a few gates,
+  except the accepted symbol (``in_valid``, ``in_tag``) and the pop
+  (``out_ready``), whose ports have a budget of 5.0 and 5.6 ns.
+
 Floorplan
 ---------
 
