@@ -691,9 +691,11 @@ Floorplan
 
 The outline is a 2:1 rectangle, long east-west, sized so that the standard
 cells of the first synthesized netlist and the eight macros fill 46% of the
-core. The same floorplan script sizes each configuration from its own
-netlist: ``fsync`` is 3,446.78 by 1,724.48 um and ``fsync_fast`` 3,496.46 by
-1,748.96 um, and everything below holds for both. The SRAMs (683.1 by 416.5 um) stand in two rows of four, the north row
+core. Each configuration's outline was sized so from its own netlist and is
+now held as released, set in the flow's settings: ``fsync`` is 3,446.78 by
+1,724.48 um and ``fsync_fast`` 3,496.46 by 1,748.96 um, and everything below
+holds for both. The gated netlists start at 45.89% and 45.94%, within the
+floorplan check's 0.5 of 46%. The SRAMs (683.1 by 416.5 um) stand in two rows of four, the north row
 in R0 and the south row in MX, so that the port-0 pins of every macro face a
 central channel. Segment A is the west column and D the east column.
 
