@@ -65,25 +65,46 @@ HOLD_CORNER = ff
 HOLD_MARGIN = 0.1
 
 # clock tree
-# The clk_sym trunk runs from its pin to the channel's centre in two segments
-# of about 1.2 mm on double-width met3 and met4, each driven by a clkinv_16,
-# with a clkbuf_16 at the pin so that the tap sees the pin's edge. The tree
-# builder starts there. Latest sink at the clock stage, two cycles per
-# transform: three segments of inverters 3.74 ns, two 3.70 ns; a spine to two
-# sub-roots along the channel 3.91 ns; tap trees of clock inverters alone
-# 4.13 ns (0.05 ns better at one cycle per transform, so the choice follows
-# the netlist). Leaf copies of the clock gates drive at most six registers
-# within 60 um: 3.51 ns, against 3.70 ns with eight within 80 um and 3.56 ns
-# with four within 50 um; a slew aim of 0.15 ns gave 3.57 ns with eight and
-# 3.64 ns with six.
+# The clk_sym trunk runs from its pin to the channel's centre in three
+# segments of about 820 um on double-width met3 and met4, each driven by a
+# clkinv_16, with a clkinv_16 at the pin as well, so that the number of
+# inversions is even. The tree builder starts there. Release 1.1 had two
+# segments of about 1.2 mm and a clkbuf_16 at the pin. In the first layout
+# of the gated netlist of fsync the router led the east segment partly
+# through met2 and met1 at default width (1.74 kOhm against 0.97 at release
+# 1.1), and the last repeater's input slew reached 0.567 ns against the
+# 0.5 ns limit. Keeping other nets off a corridor along the trunk at global
+# routing did not change that route. A third segment shortens each wire by a
+# third, so that such a route stays within the limit, and at the clock stage
+# of the gated netlists it reached the tree's first level 0.05 ns sooner
+# (1.130 ns against 1.182 in fsync, 1.190 against 1.242 in fsync_fast, the
+# own clock check on placement-estimated wires), since the wire delay grows
+# with the square of a segment's length. The inverter at the pin loads
+# clk_sym with 38 fF where the clkbuf_16 loaded it with 7.5 fF; four
+# segments behind a clkbuf_16 kept that load but reached the tree 0.15 ns
+# later than three (1.282 ns in fsync, 1.337 ns in fsync_fast). Earlier choices, at the clock stage
+# of the ungated netlist with two cycles per transform: three segments of
+# inverters 3.74 ns, two 3.70 ns; a spine to two sub-roots along the channel
+# 3.91 ns; tap trees of clock inverters alone 4.13 ns (0.05 ns better at one
+# cycle per transform, so the choice follows the netlist). Leaf copies of the
+# clock gates drive at most six registers within 60 um: 3.51 ns, against
+# 3.70 ns with eight within 80 um and 3.56 ns with four within 50 um.
+# The tree builder aims at a slew of 0.2 ns. With its default aim, the first
+# layout of the gated netlist of fsync_fast reached its latest sink at
+# 4.063 ns at sign-off, over the 3.8 ns limit, with 342 tree buffers. On
+# that netlist's placement the clock stage's latest sink was 3.922 ns with
+# the default aim, 3.500 ns at 0.15 ns (747 buffers, more clock power),
+# 3.474 ns at 0.2 ns (305) and 3.613 ns at 0.25 ns (274); in fsync 0.2 ns
+# gave 3.371 ns against 3.435 ns.
 CTS_TRUNK_CLOCK = clk_sym
 CTS_TRUNK_INVERTER = sky130_fd_sc_hd__clkinv_16
 CTS_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
-CTS_TRUNK_SPACING = 1300
+CTS_TRUNK_SPACING = 900
 CTS_TRUNK_LAYERS = met3:met4
 CTS_SPINE_LEVELS = 0
 CTS_PORT_CLOCKS = clk_rpt
 CTS_MAX_SKEW = 0.3
+CTS_MAX_SLEW = 0.2
 CTS_TREE_CELLS = all
 CTS_GATE_SINKS = 6
 CTS_GATE_SPAN = 60
