@@ -99,7 +99,26 @@ proc eco_antenna_pins {report margin done} {
   return $pins
 }
 
-# Puts a diode beside each named gate pin, or a buffer beside an SRAM pin,
+# Centre of the driving pin of a net, an output pin or a port, in database
+# units, or "" if it has none
+proc eco_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [$iterm getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set box [$bterm getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return ""
+}
+
+# Puts a diode beside each named gate pin, a buffer beside an SRAM pin, or a
+# buffer halfway along the net of a gate that a diode did not mend,
 # and returns their count
 proc eco_fix_antennas {pins round repaired} {
   set block [ord::get_db_block]
@@ -121,15 +140,30 @@ proc eco_fix_antennas {pins round repaired} {
 
     # An SRAM pin lies on met4, so the wire that breaks the rule joins it on
     # met4, and sign-off counts no diode's gate there. A buffer beside the pin
-    # takes that wire instead, and leaves the pin only a short stub. A gate
-    # that still breaks the rule with a diode gets the same: a diode adds
-    # about 170 to the allowed met4 side-area ratio, and long met4 runs into
-    # small gates were over it by up to 1,150.
-    if {[[$inst getMaster] isBlock] || $pin_name in $repaired} {
-      set unit [$block getDbUnitsPerMicron]
+    # takes that wire instead, and leaves the pin only a short stub.
+    # A gate that still breaks the rule with a diode has a met4 run too long
+    # for it: a diode adds about 170 to the allowed met4 side-area ratio, and
+    # long met4 runs into small gates were over it by up to 1,150. A buffer
+    # beside such a gate only moves the run's end onto the buffer's input,
+    # which then broke the rule in the same way (3,815 against 3,482 in
+    # fsync_fast). A buffer halfway between the net's driver and the gate
+    # splits the run in two instead.
+    set unit [$block getDbUnitsPerMicron]
+    if {[[$inst getMaster] isBlock]} {
+      set location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+    } elseif {$pin_name in $repaired} {
+      set driver [eco_net_driver [$iterm getNet]]
+      if {$driver eq ""} {
+        error "eco: no driver of the net of $pin_name"
+      }
+      lassign $driver driver_x driver_y
+      set location [list [expr {($x + $driver_x) / 2.0 / $unit}] [expr {($y + $driver_y) / 2.0 / $unit}]]
+    } else {
+      set location ""
+    }
+    if {$location ne ""} {
       insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::env(ECO_PIN_BUFFER) \
-        -buffer_name eco_pin_buffer -net_name eco_pin_net \
-        -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+        -buffer_name eco_pin_buffer -net_name eco_pin_net -location $location
     } else {
       set cell [odb::dbInst_create $block $diode eco_diode_${round}_$count]
       [$cell findITerm DIODE] connect [$iterm getNet]
