@@ -53,7 +53,8 @@ module fsync_line #(
   logic        output_setup;
   logic        pair_write;
   logic [3:0]  line_access;
-  logic [9:0]  line_address [4];
+  logic [9:0]  line_address [3];
+  logic [9:0]  output_address;
   logic [3:0]  segment_select;
   logic [9:0]  segment_address [4];
   logic [31:0] segment_write_data [4];
@@ -142,11 +143,11 @@ module fsync_line #(
 
   always_ff @(posedge output_address_clock) begin
     if (window_shift) begin
-      line_address[3] <= pair_address(seq[10:0], 11'(WriteDelay[3]));
+      output_address <= pair_address(seq[10:0], 11'(WriteDelay[3]));
     end else if (pair_write) begin
-      line_address[3] <= line_address[3] - 10'((TapDelay[3] - WriteDelay[3]) / 2);
+      output_address <= output_address - 10'((TapDelay[3] - WriteDelay[3]) / 2);
     end else begin
-      line_address[3] <= pair_address(seq[10:0], 11'(OutputDelay));
+      output_address <= pair_address(seq[10:0], 11'(OutputDelay));
     end
   end
 
@@ -157,7 +158,7 @@ module fsync_line #(
   end
 
   assign segment_select[3] = line_access[3] | decoder_request;
-  assign segment_address[3] = line_access[3] ? line_address[3] : decoder_address;
+  assign segment_address[3] = line_access[3] ? output_address : decoder_address;
   assign decoder_grant = decoder_request & ~line_access[3];
 
   assign segment_write_data[0] = window_p4[16*Lead +: 32];
