@@ -125,6 +125,10 @@ EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.
 ECO_ANTENNA_MARGIN = 10
 ECO_ANTENNA_ROUNDS = 3
 ECO_PIN_BUFFER = sky130_fd_sc_hd__buf_4
+# Each diode_2 raised the allowed met4 side-area ratio of its net by 174 to
+# 178 in the ECO's checks; a gate that one diode did not mend gets one diode
+# for every 150 of its excess, and one to spare.
+ECO_DIODE_GAIN = 150
 # The ECO's antenna check and the own checks' extraction read the flow
 # platform's LEFs, as sign-off does. With the kit's own LEFs the antenna check
 # found 1 of the 22 nets that sign-off found on the same layout.

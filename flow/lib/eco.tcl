@@ -54,7 +54,12 @@ repair_test_controls
 # A clock net takes a diode only where it breaks the rule itself, since its
 # nets should carry clock cells alone. A pin that an earlier round repaired
 # is taken again only where it still breaks the rule.
+# The amount by which each listed pin's worst ratio exceeds its limit, from
+# the last check (negative where it is only within the margin)
+set eco_excess [dict create]
+
 proc eco_antenna_pins {report margin done} {
+  set ::eco_excess [dict create]
   set def [file rootname $report].def
   write_def $def
   set ::env(ANTENNA_TECH_LEF) $::env(CHECK_TECH_LEF)
@@ -88,9 +93,13 @@ proc eco_antenna_pins {report margin done} {
       set partial $value
     } elseif {[regexp {^\s+Required ratio:\s+(\S+) \((Gate|Side) area\)} $line -> required]} {
       set limit [expr {$clock_net || $pin_name in $done ? $required : $required * $share}]
-      if {$required > 0 && $partial ne "" && $partial > $limit && $pin_name ne ""
-          && $pin_name ni $pins} {
-        lappend pins $pin_name
+      if {$required > 0 && $partial ne "" && $partial > $limit && $pin_name ne ""} {
+        if {$pin_name ni $pins} {
+          lappend pins $pin_name
+          dict set ::eco_excess $pin_name [expr {$partial - $required}]
+        } else {
+          dict set ::eco_excess $pin_name [expr {max([dict get $::eco_excess $pin_name], $partial - $required)}]
+        }
       }
       set partial ""
     }
@@ -99,27 +108,8 @@ proc eco_antenna_pins {report margin done} {
   return $pins
 }
 
-# Centre of the driving pin of a net, an output pin or a port, in database
-# units, or "" if it has none
-proc eco_net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set box [$iterm getBBox]
-      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set box [$bterm getBBox]
-      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-  }
-  return ""
-}
-
-# Puts a diode beside each named gate pin, a buffer beside an SRAM pin, or a
-# buffer halfway along the net of a gate that a diode did not mend,
-# and returns their count
+# Puts a diode beside each named gate pin, more where a diode did not mend
+# it, or a buffer beside an SRAM pin, and returns the count of pins
 proc eco_fix_antennas {pins round repaired} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
@@ -141,31 +131,27 @@ proc eco_fix_antennas {pins round repaired} {
     # An SRAM pin lies on met4, so the wire that breaks the rule joins it on
     # met4, and sign-off counts no diode's gate there. A buffer beside the pin
     # takes that wire instead, and leaves the pin only a short stub.
-    # A gate that still breaks the rule with a diode has a met4 run too long
-    # for it: a diode adds about 170 to the allowed met4 side-area ratio, and
-    # long met4 runs into small gates were over it by up to 1,150. A buffer
-    # beside such a gate only moves the run's end onto the buffer's input,
-    # which then broke the rule in the same way (3,815 against 3,482 in
-    # fsync_fast). A buffer halfway between the net's driver and the gate
-    # splits the run in two instead.
+    # A gate that still breaks the rule with a diode gets as many more as its
+    # excess calls for, ECO_DIODE_GAIN of the met4 side-area ratio each, and
+    # one to spare. A buffer beside such a gate, or halfway along its net,
+    # left the met4 of a net with many loads where it was: the run then
+    # ended on the buffer's input, as far over as before (4,769 against
+    # 3,661 in fsync).
     set unit [$block getDbUnitsPerMicron]
     if {[[$inst getMaster] isBlock]} {
-      set location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
-    } elseif {$pin_name in $repaired} {
-      set driver [eco_net_driver [$iterm getNet]]
-      if {$driver eq ""} {
-        error "eco: no driver of the net of $pin_name"
-      }
-      lassign $driver driver_x driver_y
-      set location [list [expr {($x + $driver_x) / 2.0 / $unit}] [expr {($y + $driver_y) / 2.0 / $unit}]]
-    } else {
-      set location ""
-    }
-    if {$location ne ""} {
       insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::env(ECO_PIN_BUFFER) \
-        -buffer_name eco_pin_buffer -net_name eco_pin_net -location $location
-    } else {
-      set cell [odb::dbInst_create $block $diode eco_diode_${round}_$count]
+        -buffer_name eco_pin_buffer -net_name eco_pin_net \
+        -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+      incr count
+      continue
+    }
+    set diodes 1
+    if {$pin_name in $repaired} {
+      set excess [dict get $::eco_excess $pin_name]
+      set diodes [expr {max(1, int(ceil($excess / double($::env(ECO_DIODE_GAIN)))) + 1)}]
+    }
+    for {set index 0} {$index < $diodes} {incr index} {
+      set cell [odb::dbInst_create $block $diode eco_diode_${round}_${count}_$index]
       [$cell findITerm DIODE] connect [$iterm getNet]
       $cell setLocation $x $y
       $cell setPlacementStatus PLACED
