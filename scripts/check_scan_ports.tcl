@@ -2,8 +2,9 @@
 
 source [file join [file dirname [info script]] check_session.tcl]
 
-# Buffers, inverters and delay cells pass a chain's data on
-set passing_pattern {__(buf|bufbuf|inv|clkbuf|clkinv|clkinvlp|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$}
+# Buffers, inverters and delay cells pass a chain's data on. bufinv is an
+# inverter too: timing repair put one on the path to scan_out[8].
+set passing_pattern {__(buf|bufbuf|bufinv|inv|clkbuf|clkinv|clkinvlp|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$}
 
 proc scan_passing {inst} {
   return [regexp $::passing_pattern [[$inst getMaster] getName]]
