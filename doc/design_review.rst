@@ -118,7 +118,7 @@ differs from the ungated design in a cycle in which it is read. The SRAM
 gates give the macros the edges they had for every access, back to back
 included, and scan shift reaches every register and macro through the test
 enable. The first case below was found while the gates were built, before
-the review.
+the review, and the last two in the builds of the gated netlists after it.
 
 .. table:: Cases of the review of the power plan
 
@@ -143,4 +143,12 @@ the review.
    5   The power table of release 1.1 added up to 108.93 and 130.71 mW   low       A row for the top-level gates and synchronizers  specification (Power)
        against totals of 109.03 and 130.82, and the saving counted the             (0.09 and 0.11 mW), and the saving counted at
        macros' leakage, which no gate removes.                                     2.21 mW a macro.
+   6   The window addresses of segments A to C and segment D's address,  medium    D's address is a register of its own             sign-off's rtl check on the build of
+       on two gated clocks, shared one array. Sign-off's reading of the            (02c6299).                                       005adb6, both grades
+       RTL kept it as a memory with two write clocks and stopped
+       with an error in both grades.
+   7   With the read data gate's enable inverted or held at 1, the       medium    None in the design; the bench needs a check of   mutation runs of the build of 005adb6
+       bench still passes: the kit's SRAM model holds ``dout0`` while              the load cycle or an SRAM model that drives X    (survivors 0 and 101), listed in
+       its clock is gated, so a register that loads in other cycles                outside it, which the locked bench does not      ``tb/pending``
+       still holds the right word when it is used.                                 allow.
    ==  ================================================================  ========  ===============================================  ==========================================

@@ -70,7 +70,8 @@ top's own script.
 
 Sign-off's static IR drop of the block, 0.036% on the worse rail (0.64 mV),
 held every point of every strap at the supply voltage. It rests on the power
-of the block on the sign-off workload, 109.0 mW, which is an estimate because
+of the block on the sign-off workload (the testbench's sustained run at the
+full symbol rate) at tt, 109.0 mW, which is an estimate because
 the SRAMs have a typical-only view. The top cannot hold a strap along its
 length, so the straps' own resistance adds to the block's share. Each strap
 is about 3,437 um of met5 at 0.0285 ohm a square, or 61 ohm, and carries
@@ -90,7 +91,7 @@ leakage is internal and switching power. All figures are estimates, because
 the SRAM's view is typical only and the activity comes from a simulation
 without cell delays, which leaves glitches out.
 
-.. table:: Power on the sign-off workload by group, in mW (estimates)
+.. table:: Power on the sign-off workload at tt by group, in mW (estimates)
 
    =========================  ==========================  ==================================
    Group                      ``fsync``, release 1.1      ``fsync_fast``, release 1.1
@@ -327,7 +328,7 @@ other at the top.
 
 The met5 supply straps are 3,486.34 um long, 63 of ``vccd1`` and 64 of
 ``vssd1``. Sign-off's static IR drop of the block is 0.036% on the worse
-rail (0.64 mV) on a workload power of 130.8 mW (estimate). Each strap is
+rail (0.64 mV) on a workload power of 130.8 mW at tt (estimate). Each strap is
 62 ohm and carries about 1.15 mA (72.7 mA over 63 straps), so fed at both
 ends it drops 9.0 mV (0.50%) at its middle. The block's share is therefore
 about 0.54% per rail (estimate), which leaves the top about 2.46%.
@@ -360,6 +361,77 @@ the pin loads are 8.9 fF on ``clk_sym`` and 10.7 fF on ``clk_rpt`` at ss.
 The chains hold 11,292 flops, and loading the longest takes 1,415 shift
 cycles, or 71 us at 20 MHz. Chain 8 is on ``clk_rpt`` and the others on
 ``clk_sym``, as in ``fsync``.
+
+Changes in the next release
+---------------------------
+
+Release 1.2 is not made yet. Its layouts so far, the build of commit 005adb6
+(run record ``runs/2026-12-21-power-recovery.rst``), change what the top
+level sees in the following, and in nothing else: outlines, pins, supply
+straps, port budgets and modes are those of release 1.1.
+
+*Power.* The SRAMs and the register groups that load seldom are clocked
+through clock gates. On the sign-off workload at tt the block draws 84.5 mW
+in ``fsync`` and 108.7 mW in ``fsync_fast`` (estimates, against 109.0 and
+130.8 mW), each counting 8 x 5 mW assumed for the SRAMs, within the goals of
+90 and 112 mW. Sign-off's static IR drop is 0.026% and 0.027% on the worse
+rail. With 46.9 and 60.4 mA per rail over 63 straps, a strap fed at both
+ends drops 5.7 mV (0.32%) and 7.4 mV (0.41%) at its middle, so the block's
+share is about 0.35% and 0.44% per rail (estimates).
+
+.. table:: Power of the build of 005adb6 on the sign-off workload at tt by group, in mW (estimates)
+
+   =========================  =========  ==============
+   Group                      ``fsync``  ``fsync_fast``
+   =========================  =========  ==============
+   clock network              16.96      19.77
+   registers                  12.55      21.63
+   combinational logic        13.88      25.12
+   SRAMs, Liberty             1.01       2.00
+   SRAMs, assumed 8 x 5 mW    40.00      40.00
+   leakage                    0.14       0.14
+   total                      84.54      108.66
+   =========================  =========  ==============
+
+*Clock pin.* A clkinv_16 now stands at the ``clk_sym`` pin, where a
+clkbuf_16 stood, so that the trunk has three segments. The pin loads the
+top with 41.6 fF at ss (41.5 fF in ``fsync_fast``) instead of about 9 fF.
+``clk_rpt`` is unchanged (8.8 and 8.7 fF).
+
+*SRAM clocking.* Each SRAM's ``clk0`` is driven by a clock gate of its own,
+fed from a leaf of the ``clk_sym`` tree, and sees a rising edge only in the
+cycles in which its port is selected, and the falling edge after it: about
+one cycle in twenty in ``fsync`` (one in ten in ``fsync_fast``), and about
+one in thirteen (seven) for segment D. The macros are clocked at the depth
+of the other gated registers, and are no longer the earliest sinks. In
+shift, ``scan_en`` opens every gate, so every macro sees every edge as
+before.
+
+.. table:: Clock arrival of the build of 005adb6 at the registers and SRAMs, from the clock pin, in ns (measured)
+
+   ===========  ======  =====================  =====================  =====================  =====================
+   Clock        Corner  ``fsync`` mean         ``fsync`` earliest,    ``fsync_fast`` mean    ``fsync_fast``
+                                               latest, no derate                             earliest, latest
+   ===========  ======  =====================  =====================  =====================  =====================
+   ``clk_sym``  ss      3.073                  2.829, 3.220           3.010                  2.800, 3.176
+   ``clk_sym``  ff      1.187                  1.108, 1.233           1.176                  1.097, 1.238
+   ``clk_rpt``  ss      0.536                  0.533, 0.537           0.535                  0.533, 0.536
+   ``clk_rpt``  ff      0.216                  0.215, 0.217           0.215                  0.214, 0.216
+   ===========  ======  =====================  =====================  =====================  =====================
+
+The port budgets count from these mean arrivals, 3.07 ns (``fsync``) and
+3.01 ns (``fsync_fast``) for ``clk_sym`` at ss, against 3.19 and 3.13 ns at
+release 1.1. The latest ``clk_sym`` arrival with derate is 3.46 and 3.40 ns
+by the project's own check. The integration constraints of the build give
+``in_*`` ``-max 8.227`` and ``-min 1.128`` in ``fsync``, and are up to
+0.15 ns tighter on setup and 0.09 ns on hold than the signed-off
+constraints (both at ``in_ready``), never looser.
+
+*Scan.* The chains of ``fsync`` hold 1,227 to 1,249 flops on ``clk_sym``
+(1,402 to 1,422 in ``fsync_fast``) and 38 on ``clk_rpt``; loading the
+longest takes 1,249 (1,422) shift cycles, 62 (71) us at 20 MHz. No chain
+inverts its data.
+
 
 Limitations
 -----------

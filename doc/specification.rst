@@ -664,6 +664,21 @@ tenth of that behind gates, and the clock tree loses as many sinks for about
 ``fsync`` and 21 mW in ``fsync_fast``. The shares in the table were counted
 from the schedule and from a run of the RTL at the full rate.
 
+Measured on the gated netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build of commit 005adb6 drew 84.54 mW in ``fsync`` and 108.66 mW in
+``fsync_fast`` on the sign-off workload at tt (estimates), a saving of 24.5
+and 22.2 mW. The SRAMs' Liberty power fell by 16.7 and 15.7 mW, as
+expected; each macro's clock now sees an edge in 0.049 to 0.051 of the
+cycles in ``fsync`` (segment D 0.074 and 0.076) and 0.098 to 0.101 in
+``fsync_fast`` (D 0.148 and 0.152). The registers fell by 4.6 mW in each
+grade and the clock network by 2.4 and 2.9 mW; logic without a unit name
+rose by 0.9 mW in ``fsync_fast``. The run record of the power recovery
+gives the split by unit and kind. 7,596 of the 9,899 flops of ``fsync``
+(7,633 of 11,292) are behind a clock gate, and no enable flop is left on
+the free clock.
+
 Gating rules
 ~~~~~~~~~~~~
 
@@ -724,41 +739,50 @@ on met4, so the met4 straps stop at each macro's halo and only met5 crosses
 the macros, joining their met4 supply rails by via4. Signals use met1 to
 met4.
 
-The clock enters at the southwest corner. A clkbuf_16 at the pin drives
+The clock enters at the southwest corner. A clkinv_16 at the pin drives
 the trunk, which runs north to the channel's centre line and east along it
-to the centre of the core, 2,450 um (2,474 um in ``fsync_fast``) in two
-segments of about 1.2 mm on met3
-and met4 at double width and spacing, each driven by a clkinv_16. A clock
-inverter switches such a segment in about 0.37 ns at ss, where a clock
-buffer at the same spacing needed more stages, and the buffer at the pin
-keeps the number of inversions even. The tree builder starts from the last
-inverter with a skew bound of 0.3 ns. Every clock gate of the netlist is
-copied to the leaves, once for each cluster of up to six registers within
-60 um, and the copy stands among them in place of a leaf buffer.
+to the centre of the core, 2,450 um (2,474 um in ``fsync_fast``) in three
+segments of about 820 um on met3 and met4 at double width and spacing, each
+driven by a clkinv_16, so that the clock passes four inverters. A clock
+inverter switches such a segment faster than a clock buffer of the same
+size, and a shorter segment bounds the edge at the next inverter even where
+the router leaves the two layers: in the first layout of the gated netlist
+of ``fsync``, whose trunk had two segments of about 1.2 mm, the router led
+part of the east segment through met2 and met1, and the last inverter's
+input slew reached 0.567 ns against the 0.5 ns limit. Until release 1.1 a
+clkbuf_16 at the pin and two segments made the trunk, and the pin's load
+was 7.5 fF of cell input; the inverter's is 38 fF. The tree builder starts
+from the last inverter with a skew bound of 0.3 ns and a slew aim of
+0.2 ns. Every clock gate of the netlist is copied to the leaves, once for
+each cluster of up to six registers within 60 um, and the copy stands among
+them in place of a leaf buffer. Each SRAM's ``clk0`` is the only load of
+its own clock gate, which the tree builder feeds from a leaf buffer like a
+register, so the macros are clocked one gate deeper than at release 1.1.
 
 .. table:: Clock budget from the pin to the latest sink, at ss with the late derate, on sign-off's extraction
 
-   ============================  =======  =====================  =====================
-   Segment                       Budget   ``fsync``              ``fsync_fast``
-   ============================  =======  =====================  =====================
-   pin and trunk to the centre   1.3 ns   1.22 ns                1.30 ns
-   tree to the leaf clusters     1.9 ns   1.89 ns, six levels    1.76 ns, six levels
-   leaf clock gate copy          0.5 ns   0.51 ns                0.48 ns
-   total                         3.7 ns   3.61 ns                3.54 ns
-   ============================  =======  =====================  =====================
+   ============================  =======  ==========================  ==========================
+   Segment                       Budget   ``fsync``, 1.1 / 005adb6    ``fsync_fast``, 1.1 / 005adb6
+   ============================  =======  ==========================  ==========================
+   pin and trunk to the tree     1.3 ns   1.22 / 1.307 ns             1.30 / 1.327 ns
+   tree to the leaf clusters     1.9 ns   1.89 / 1.649 ns             1.76 / 1.579 ns
+   leaf clock gate copy          0.5 ns   0.51 / 0.501 ns             0.48 / 0.494 ns
+   total                         3.7 ns   3.61 / 3.457 ns             3.54 / 3.400 ns
+   ============================  =======  ==========================  ==========================
 
 The figures are the late arrivals along the path to the latest sink that
-``make check-clock`` lists, for ``fsync`` on the routed layout of release
-1.0 and for ``fsync_fast`` on its first routed layout. The outline of
-``fsync_fast`` keeps the distribution of ``fsync``. Its trunk is 24 um
-longer and still fits two segments of at most 1,300 um
-(``CTS_TRUNK_SPACING``), and its 11,262 clock sinks (9,869 in ``fsync``)
-were reached with six tree levels, as in ``fsync``. We made this comparison
-from the first tree's own log rather than ahead of it. The trunk came out
-0.08 ns slower, most of it in the last segment, whose load the tree builder
-made a clkinv_16 where ``fsync`` has a clkinv_8, and it uses the whole 1.3 ns
-of its budget. The tree reached its clusters 0.13 ns sooner, and the latest
-sink is 3.54 ns, 0.26 ns within the limit.
+``make check-clock`` lists: for release 1.1 (two trunk segments, ungated
+netlists) on the routed layouts of release 1.0 and of the first layout of
+``fsync_fast``, and for the gated netlists on the build of commit 005adb6.
+The trunk now ends on the input of the tree's first level, and its last
+inverter drives that level's root net, 0.33 ns (``fsync``) and 0.37 ns
+(``fsync_fast``) on the extracted wires. The trunk segment is over its
+budget by 7 ps and 27 ps, and ``fsync``'s leaf gate copy by 1 ps, while the
+total is 0.24 and 0.30 ns within its budget and the insertion limit of
+3.8 ns; these misses stand as measured. The early-derate spread, which is
+not judged, is 0.699 and 0.687 ns (0.698 and 0.667 ns at release 1.1). The
+outline of ``fsync_fast`` keeps the distribution of ``fsync``, with 11,262
+clock sinks against 9,869.
 
 A spine that forked along the channel to two or four sub-roots, so that the
 builder would need fewer levels, was built and measured: the builder
