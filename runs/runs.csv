@@ -23,3 +23,5 @@ antenna-earlier-signoff,2026-12-21,8ecf547,signoff,,,,,,,"routed database of the
 antenna-eco-release,2026-12-21,3841899,eco,0.697,0.000,0.146,,,,"release build ECO: 10 pins over a limit at its start by sign-off's kind of check; 135 gate pins within 10% repaired, 813 nets touched; round 1: 7 pins still over, a buffer each, 16 nets touched; round 2: 0; 0 pins over at the end, 0 router violations; sign-off antenna 0 nets"
 fsync_fast-first-signoff,2026-12-21,17dd004,signoff,0.870,0.000,0.138,0,0,758585,"one transform per cycle, 45203 cells synthesized; die 3496.46 x 1748.96 um; whole sign-off with --record: SIGNOFF PASS, 29 passed; own checks all pass: clk_sym insertion 3.537 ns, skew 0.364 ns, net cap 94.1%, total -1.4%, paths +1.6%, four margins met; power 130.82 mW (estimate)"
 release-1.1,2026-12-21,4b5ceca,signoff,0.839,0.000,0.141,0,0,657666,"fsync and fsync_fast side by side in one make signoff from a clean clone (72 min): SIGNOFF PASS 29 passed each; release runs SIGNOFF PASS 30 passed each; fsync layout identical to release 1.0; fsync_fast setup +0.870 ns, hold +0.138 ns, cell area 758585 um2, own checks all pass on both"
+gated-second-build,2026-12-21,05b972a,signoff,1.111,0.000,0.137,0,0,643466,"fsync, gated netlist, three-segment trunk, clean clone: power 83.84 mW (estimate), clk_sym insertion 3.364 ns, skew 0.347 ns, all own checks pass; SIGNOFF FAIL on rtl (one address array on two gated clocks, fixed in 02c6299); fsync_fast: antenna 1 net (3815 against 3482, ECO fixed in c3c9f14 and 005adb6), power 69.53+40 mW, insertion 3.412 ns"
+gated-build-005adb6,2026-12-21,005adb6,signoff,1.124,0.000,0.136,0,0,659940,"make signoff in a clean clone, both grades (90 min): fsync power 84.54 mW, SIGNOFF FAIL on gatesim reset_rpt from random start seed 3 (bench takes rpt_valid risen at time 0 before the power-on reset; listed in tb/pending, so OPEN), own checks pass with the scan port check of 8ce956e; fsync_fast SIGNOFF PASS 29 passed, setup +0.885 ns, hold +0.133 ns, cell area 741693 um2, power 108.66 mW, own checks pass; release runs not started"
