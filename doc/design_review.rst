@@ -148,7 +148,7 @@ the review, and the last two in the builds of the gated netlists after it.
        RTL kept it as a memory with two write clocks and stopped
        with an error in both grades.
    7   With the read data gate's enable inverted or held at 1, the       medium    None in the design; the bench needs a check of   mutation runs of the build of 005adb6
-       bench still passes: the kit's SRAM model holds ``dout0`` while              the load cycle or an SRAM model that drives X    (survivors 0 and 101), listed in
-       its clock is gated, so a register that loads in other cycles                outside it, which the locked bench does not      ``tb/pending``
-       still holds the right word when it is used.                                 allow.
+       bench still passes: the kit's SRAM model holds ``dout0`` while              the load cycle or an SRAM model that drives X    (survivors 0 and 101 in ``fsync``, 0
+       its clock is gated, so a register that loads in other cycles                outside it, which the locked bench does not      and 100 in ``fsync_fast``), listed in
+       still holds the right word when it is used.                                 allow.                                           ``tb/pending``
    ==  ================================================================  ========  ===============================================  ==========================================
