@@ -291,6 +291,17 @@ cells in it have no timing view and stay empty. With ``fsync.v`` the timer
 warns about the antenna diodes that the SPEF names, which changes nothing.
 For LVS at the top, take ``fsync_lvs.v`` with ``final.gds``.
 
+The block's own simulations, the testbench and sign-off's runs on the
+netlists alike, model the SRAMs with ``tb/sram_macro.v`` instead of the kit's
+model. The kit's model holds ``dout0`` while ``clk0`` is gated, which would
+hide a read data register that loads in the wrong cycle, and ours shows the
+complement of the last word outside the read window. Per its views, the real
+macro drives ``dout0`` only from the falling edge of ``clk0`` after a read to
+shortly after the next rising edge, and no view says what ``dout0`` does
+while ``clk0`` is stopped (specification, Memories). The block uses ``dout0``
+only inside that window, so a top that simulates ``fsync.v`` gets the same
+results with either model.
+
 The grade fsync_fast
 --------------------
 

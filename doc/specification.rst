@@ -555,6 +555,50 @@ the windows then starts on an even symbol in an even lag, which is why the
 window accesses move to the even lags. Segment A then spans 1,439 symbols
 and segment D 1,659 symbols in 830 words, both well inside their rings.
 
+Read window
+~~~~~~~~~~~
+
+The macro registers a read on the rising edge of ``clk0`` and drives the
+word on ``dout0`` after the falling edge that follows. The word is valid from
+the access time after that falling edge to a hold after the next rising edge,
+and the design must not use ``dout0`` outside this window. The read data
+register beside each macro therefore loads only on the first rising edge
+after the read's falling edge, and holds the word until the next read.
+
+.. table:: Read window of ``dout0``
+
+   ======  ===============================  ==========================================================
+   Bound   Time                             Source in the macro's views
+   ======  ===============================  ==========================================================
+   Opens   falling edge of ``clk0`` plus    Liberty view (tt, 1.8 V, 25 C): the ``dout0`` arc related
+           0.383 to 0.529 ns                to ``clk0`` with timing_type falling_edge, over its slew
+                                            and load table. The kit's simulation model puts the word
+                                            out 3 ns after the edge (DELAY).
+   Closes  next rising edge of ``clk0``     The kit's simulation model, which drives X on ``dout0``
+           plus 1 ns                        1 ns after every rising edge (T_HOLD).
+   ======  ===============================  ==========================================================
+
+The Liberty view has no arc from the rising edge to ``dout0`` and no minimum
+delay, so timing analysis sees the word launched by the falling edge alone
+and never checks the close of the window. The kit's simulation model calls
+both of its delays arbitrary, and the LEF abstract gives only the pins
+(``dout0`` on met4). No view says what ``dout0`` does while ``clk0`` is
+gated. The kit's model then holds the last word, but that is no property of
+the macro, so the window is taken to close where the next rising edge would
+have come.
+
+At 12.5 ns the word arrives 6.78 ns into the read cycle by the Liberty view
+(9.25 ns in simulation) and is taken at 12.5 ns. The register loads on the
+edge that closes the window, so it relies on the word lasting a little past
+that edge at the macro. The views give no figure for this. The simulation
+model's 1 ns is well above the 0.4 ns spread of the ``clk_sym`` arrivals at
+ss over all sinks, macros included (integration notes, Clocks).
+
+The testbench and sign-off's simulations use the project's own model of the
+macro, which keeps to this window. Outside it ``dout0`` shows the complement
+of the last word read, so a register that loads in any other cycle takes a
+wrong word.
+
 Clocks, resets and modes
 ------------------------
 
@@ -686,9 +730,9 @@ Gating rules
   on its test enable, so in ``shift`` every register and macro sees every
   edge, as before.
 * An SRAM's gate passes the rising edge of an access and the falling edge
-  after it, on which the macro drives ``dout0``. With no access in the next
-  cycle the macro sees no edge and ``dout0`` holds, and the read data
-  register loads at that cycle's rising edge on its own gated clock. Back to
+  after it, on which the macro drives ``dout0``. The read data register
+  loads at the next rising edge on its own gated clock, whether or not the
+  macro sees that edge, and so inside the read window (Memories). Back to
   back accesses see the edges that they saw without the gates.
 * The flow copies every gate to its leaf cluster, so a macro's gate stands
   at its ``clk0`` pin and the macro is clocked at the depth of the other

@@ -7,6 +7,7 @@ patience = 3
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/sram_macro.v"]
 
 [files]
 synth = "build/syn/fsync.v"

@@ -2,7 +2,7 @@
 # Builds the testbench with Verilator and runs it once per run of design.json
 #
 #   tb/run_bench.sh [TEST...]        every run, or the runs whose +test= is named
-#   tb/run_bench.sh --models-only    only the run-time model copies, for other simulators
+#   tb/run_bench.sh --models-only    only the model files, for other simulators
 #
 # BENCH_FILES replaces the RTL file list, BENCH_CASES the case folder and
 # BENCH_ARGS adds plusargs (for example +seed=3). BENCH_TRANSFORM_CYCLES=2
@@ -38,12 +38,11 @@ source_arg() {
 }
 defines=${setting:+-DBENCH_TRANSFORM_CYCLES=$setting}
 
-# Run-time copies of kit models: the SRAM without its access printout, and
-# the standard cells that the RTL instantiates, with their primitives
-sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+# The SRAM's own model, which keeps dout0 to its read window, and run-time
+# copies of the kit's models of the standard cells that the RTL instantiates,
+# with their primitives
+sram=tb/sram_macro.v
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$sram" > "$work/sram.v" || exit 2
-grep -q 'parameter VERBOSE = 0' "$work/sram.v" || { echo "FAIL: SRAM model has no VERBOSE parameter"; exit 2; }
 
 used=$(cat $rtl | sed 's://.*::' | grep -o 'sky130_fd_sc_hd__[a-z0-9_]*' | sort -u)
 : > "$work/cells.v"
@@ -65,7 +64,7 @@ if [ -n "$used" ]; then
 fi
 
 if [ "${1:-}" = "--models-only" ]; then
-  echo "$work/sram.v $work/cells.v"
+  echo "$sram $work/cells.v"
   exit 0
 fi
 
@@ -73,7 +72,7 @@ fi
 start=$(date +%s.%N)
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique --top-module "$top" -Mdir "$work/obj" -o bench $defines \
-  "$work/sram.v" "$work/cells.v" $rtl $bench > "$work/build.log" 2>&1
+  "$sram" "$work/cells.v" $rtl $bench > "$work/build.log" 2>&1
 if [ $? -ne 0 ]; then
   grep '%Error' "$work/build.log" | head -20
   echo "FAIL: bench build, see $work/build.log"
