@@ -12,7 +12,7 @@ design_json=${DESIGN_JSON:-design.json}
 out=${1:-build/own-checks/$(basename "$design_json" .json)/four-state}
 logs=$out/logs
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+sram=tb/sram_macro.v
 mkdir -p "$logs"
 
 fail() {
@@ -40,10 +40,9 @@ source_arg() {
   case "$1" in *+design_source=*) ;; *) echo "+design_source=$grade_source" ;; esac
 }
 
-# Run-time copy of the SRAM model without its access printout
-sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$sram" > "$out/sram.v"
-grep -q 'parameter VERBOSE = 0' "$out/sram.v" || fail "the SRAM model has no VERBOSE parameter"
-printf '%s\n' "-v $cells/primitives.v" "-v $cells/sky130_fd_sc_hd.v" "-v $out/sram.v" $rtl $bench \
+# The SRAM's own model, as in the bench
+[ -f "$sram" ] || fail "no SRAM model $sram"
+printf '%s\n' "-v $cells/primitives.v" "-v $cells/sky130_fd_sc_hd.v" "-v $sram" $rtl $bench \
   tb/control_x_check.sv > "$out/files.f"
 
 passed=0

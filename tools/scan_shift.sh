@@ -16,7 +16,7 @@ netlist=$1
 stitch_log=$2
 out=$3
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+sram=tb/sram_macro.v
 mkdir -p "$out"
 
 fail() {
@@ -34,11 +34,7 @@ sed -n 's/^scan: chain \([0-9]*\) in [a-z_]*, \([0-9]*\) flops$/\1 \2/p' "$stitc
 chains=$(wc -l < "$out/chains.txt")
 [ "$chains" -eq 9 ] || fail "$stitch_log reports $chains chains, expected 9"
 
-# Run-time copy of the SRAM model without its access printout
-sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$sram" > "$out/sram.v"
-grep -q 'parameter VERBOSE = 0' "$out/sram.v" || fail "the SRAM model has no VERBOSE parameter"
-
-printf '%s\n' "-v $cells/primitives.v" "-v $cells/sky130_fd_sc_hd.v" "-v $out/sram.v" \
+printf '%s\n' "-v $cells/primitives.v" "-v $cells/sky130_fd_sc_hd.v" "-v $sram" \
   "$netlist" tb/scan_shift_tb.sv > "$out/files.f"
 
 timeout 1200 poppy sim -f "$out/files.f" --top scan_shift_tb --timescale 1ns/1ps -nospecify \
