@@ -336,8 +336,24 @@ module fsync_tb;
 
   always @(posedge clk_sym) sym_edge_time = $realtime;
 
-  // Report domain state
+  // Power-on reset acted
+  //
+  // A netlist started from a random state can offer anything until its reset
+  // acts, so no output is read before then. The reset has acted once a rising
+  // edge has passed with the pin low, because flops that start inside the
+  // reset see no falling reset edge in a two-state simulator.
+  bit sym_checking = 1'b0;
   bit rpt_checking = 1'b0;
+
+  always @(posedge clk_sym) if (!rst_sym_n) sym_checking <= 1'b1;
+  always @(posedge clk_rpt) if (!rst_rpt_n) rpt_checking <= 1'b1;
+
+  // Domain out of reset, from the first sample at which its outputs may rise
+  // until its pin falls
+  wire sym_released = sym_checking && rst_sym_n && sym_release_edges >= 2;
+  wire rpt_released = rpt_checking && rst_rpt_n && rpt_release_edges >= 3;
+
+  // Report domain state
   int rpt_start = 0;
   int rpt_end = 0;
   int rpt_last = 0;
@@ -364,7 +380,6 @@ module fsync_tb;
   // edge that changed it, and inputs are driven just after the rising edge. A
   // transfer on a rising edge is therefore decided by the sample before it, which
   // holds for RTL and for zero-delay netlists alike.
-  bit sym_checking = 1'b0;
   longint sym_cycle = 0;
   int cycles_up = 0;
   bit phase_lost = 1'b0;
@@ -391,7 +406,6 @@ module fsync_tb;
   always @(negedge clk_sym) begin
     sym_cycle++;
     in_fire = 1'b0;
-    if (!sym_checking && !rst_sym_n) sym_checking = 1'b1;
     if (sym_checking && case_loaded && !finished) sample_symbol_domain();
   end
 
@@ -556,7 +570,6 @@ module fsync_tb;
   end
 
   always @(negedge clk_rpt) begin
-    if (!rpt_checking && !rst_rpt_n) rpt_checking = 1'b1;
     if (rpt_checking && case_loaded && !finished) sample_report_domain();
   end
 
@@ -711,7 +724,7 @@ module fsync_tb;
         next_sym_cycle();
       end else begin
         waited = 0;
-        while (!rpt_valid && waited < 100) begin
+        while (!(rpt_released && rpt_valid) && waited < 100) begin
           next_sym_cycle();
           waited++;
         end
@@ -789,12 +802,13 @@ module fsync_tb;
       if (stall > 0) begin
         stall--;
         out_ready = 1'b0;
-      end else if (out_valid && out_sof && stalled_at != tags_out) begin
+      end else if (sym_released && out_valid && out_sof && stalled_at != tags_out) begin
         // hold each tagged beat once at the head and once right behind it
         stalled_at = tags_out;
         stall = 300 + $urandom % 2700;
         out_ready = 1'b0;
-      end else if (out_valid && out_records[out_index + 1][16] && stalled_behind != tags_out) begin
+      end else if (sym_released && out_valid && out_records[out_index + 1][16]
+                   && stalled_behind != tags_out) begin
         stalled_behind = tags_out;
         stall = 300 + $urandom % 2700;
         out_ready = 1'b0;
@@ -844,6 +858,7 @@ module fsync_tb;
       forever begin
         int kind;
         realtime rise;
+        wait (rpt_released);
         kind = rpt_resets % 3;
         if (kind == 0) begin
           // Reset 0.1 ns after rpt_valid rises. The acknowledge rose on the same
