@@ -35,6 +35,22 @@ SEARCH_FRAMES = ((0, 19, 2, 0.7), (120, 31, -3, 0.85), (210, 97, 4, 1.0), (400, 
                  (1131, 17, -2, 1.0))
 SEARCH_TAGS = (210, 400, 521, 827, 1131)
 
+# Second trial of the header decoder. The last frame of the offsets case sits at -0.24 on an
+# even lag, where bin 8 of the transform wins, the trial at +8 loses to the one at -8 and the
+# decoder restores x and y as saved after the first trial. Bit 10 of that x changes its seed.
+# A packet cut short after three words leaves three lags without a symbol while the decoder
+# runs, which moves its reads of segment D against the line's own accesses. The restore then
+# comes an even number of cycles after the save at both settings (an odd number for every
+# other restore in the cases), so a saved bit that flips on every held cycle shows in the seed.
+SECOND_TRIAL_START = 1800
+SECOND_TRIAL_WORDS = 3
+SECOND_TRIAL_PACKET = SECOND_TRIAL_START + 6000
+
+# Frame of the first reset_sym segment that opens a candidate on the first lag after the close
+# of the frame at 3,900, so the reset at the segment's end falls while its decoder sums the SOF.
+BUSY_START = 4021
+BUSY_CODE = 73
+
 # Threshold case, (frequency, phase in 1/1024 turn, gain in 1/10,000). Clean frames at the
 # half-bin offsets next to +-0.25, where the metric is lowest, at their worst phase, and two
 # weaker frames whose metrics are the reset threshold and one less. The table comes from
@@ -258,6 +274,28 @@ def tie_table():
     return table
 
 
+def saved_x_seeds(sym_i, sym_q, lag):
+    """Seed of a lag at bin 8 that the trial at -8 wins, and the same with bit 10 of x inverted.
+
+    x is the one saved after the first trial. None when the trial at +8 wins, since the
+    decoder then keeps the second trial's x.
+    """
+    u = model.header_removed(sym_i[lag:lag + model.HEADER_LENGTH],
+                             sym_q[lag:lag + model.HEADER_LENGTH])
+    bin_, c1, c2 = model.coarse_pass(u, 8)
+    if bin_ != -8:
+        return None
+    seeds = []
+    for flip in (0, 1 << 10):
+        x0 = (c2[0] * c1[0] + c2[1] * c1[1]) >> 8
+        y0 = (c2[1] * c1[0] - c2[0] * c1[1]) >> 8
+        x0 = model.wrap16(x0 ^ flip)
+        frequency = 2048 * bin_ + ((model.cordic_angle(x0, y0) * model.RESIDUAL_SCALE) >> 16)
+        correlation, soft = model.fine_pass(u, frequency)
+        seeds.append((*model.seed_correlation(correlation), model.decode_pls(soft)))
+    return seeds
+
+
 # Cases
 def workload():
     case = Case("workload", 1)
@@ -274,8 +312,8 @@ def offsets():
     case = Case("offsets", 2)
     centre = 3 / 32
     frequencies = (centre + 1 / 128, centre - 1 / 128, centre + 1 / 64, centre - 1 / 64,
-                   0.25, -0.25, 0.24, -0.24)
-    codes = (31, 23, 133, 17, 49, 73, 97, 19)
+                   0.25, -0.25, 0.24, -0.24, -0.24)
+    codes = (31, 23, 133, 17, 49, 73, 97, 19, 23)
     placements = [place(case.frame(19), 0, centre, case.random_carrier()[1])]
     expect = [(0, 19)]
     for k, (frequency, code) in enumerate(zip(frequencies, codes), start=1):
@@ -283,7 +321,10 @@ def offsets():
         placements.append(place(case.frame(code), start, frequency, case.random_carrier()[1],
                                 part="known"))
         expect.append((start, code))
-    case.stream(1600 + model.OUTPUT_DELAY + 60, placements, esn0_db=12, expect=expect)
+    words = {SECOND_TRIAL_PACKET: packet(model.RESET_CODE_INDEX,
+                                         model.RESET_THRESHOLD)[:SECOND_TRIAL_WORDS]}
+    case.stream(SECOND_TRIAL_START + model.OUTPUT_DELAY + 60, placements, esn0_db=12,
+                words=words, expect=expect)
     return case
 
 
@@ -358,8 +399,10 @@ def reset_sym():
     second = case.random_carrier()
     placements = [place(case.frame(19, n=n), 0, frequency, phase_),
                   place(case.frame(31, n=n), 3900, *second, part="known")]
+    placements.append(place(case.frame(BUSY_CODE, n=n), BUSY_START, *case.random_carrier(),
+                            part="known"))
     words = {0: packet(n, model.RESET_THRESHOLD), 9000: packet(5, 5000)[:2]}
-    case.stream(10016, placements, esn0_db=15, words=words, expect=[(0, 19)])
+    case.stream(10020, placements, esn0_db=15, words=words, expect=[(0, 19)])
     case.reset()
 
     # The next two segments end on the symbol that makes their last tag, so that
@@ -634,6 +677,18 @@ def check_case(case, result):
     problems = []
     if found != case.expected:
         problems.append(f"tags {found}, built for {case.expected}")
+    if case.name == "offsets":
+        sym_i, sym_q = case_symbols(case)
+        bins = result.metrics[0][1]
+        seeds = saved_x_seeds(sym_i, sym_q, SECOND_TRIAL_START)
+        if bins[SECOND_TRIAL_START] != 8 or seeds is None:
+            problems.append(f"frame at {SECOND_TRIAL_START} has bin {bins[SECOND_TRIAL_START]} "
+                            "or is decoded at +8")
+        elif seeds[0] == seeds[1]:
+            problems.append(f"bit 10 of the saved x leaves the seed at {SECOND_TRIAL_START}")
+        flags = [(word >> 30) & 1 for kind, word in result.rpt if kind == "word"]
+        if flags != [0] * (len(flags) - 1) + [1]:
+            problems.append(f"packet_dropped flags {flags}")
     if case.name == "peaks":
         events = result.events[0]
         metrics = result.metrics[0][0]
@@ -657,6 +712,10 @@ def check_case(case, result):
         closed = [event[1] for event in result.events[0] if event[0] == "close"]
         if 3900 not in closed:
             problems.append("frame at 3900 not closed before the reset")
+        opened = [event[1] for event in result.events[0] if event[0] in ("open", "replace")]
+        if opened[-1:] != [BUSY_START] or BUSY_START in closed:
+            problems.append(f"last candidate before the first reset at {opened[-1:]}, "
+                            f"not an open one at {BUSY_START}")
         markers = [k for k, beat in enumerate(result.out) if beat[0] == "reset"]
         for marker in markers[1:]:
             if not result.out[marker - 1][1]:
