@@ -783,11 +783,23 @@ on met4, so the met4 straps stop at each macro's halo and only met5 crosses
 the macros, joining their met4 supply rails by via4. Signals use met1 to
 met4.
 
+Each met4 strap joins every met1 rail of its supply by a via stack, whose
+met3 pads stand 2.39 um apart along the strap. The clock trunk below runs
+on met3 at double width and spacing, and no met3 track clears two such pads
+by its spacing (0.55 um at best, against 0.6), so along the trunk's east
+run the rail at the top of the repeaters' row has no via stacks, except
+within 20 um of a repeater. That frees four met3 tracks for the trunk. The
+rail still reaches the grid at the kept stacks and beyond the run, and the
+cells of its two rows draw little.
+
 The clock enters at the southwest corner. A clkinv_16 at the pin drives
 the trunk, which runs north to the channel's centre line and east along it
 to the centre of the core, 2,450 um (2,474 um in ``fsync_fast``) in three
 segments of about 820 um on met3 and met4 at double width and spacing, each
-driven by a clkinv_16, so that the clock passes four inverters. A clock
+driven by a clkinv_16, so that the clock passes four inverters. The east
+run keeps to one met3 track. Before the rail's stacks were left out, the
+router passed each strap by a met4 jog between two tracks, which made a
+segment 520 ohms against 130 in a straight run, or left met3 for met1. A clock
 inverter switches such a segment faster than a clock buffer of the same
 size, and a shorter segment bounds the edge at the next inverter even where
 the router leaves the two layers: in the first layout of the gated netlist

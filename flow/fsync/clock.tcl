@@ -196,6 +196,55 @@ foreach net $trunk_nets {
   }
 }
 
+# Rail vias under the trunk's run
+# Each met4 strap joins every rail of its supply by a via stack, whose met3
+# pads leave 2.39 um between rails. At double width and spacing no met3 track
+# clears them: the best keeps 0.55 um where the rule asks for 0.6. The router
+# then jogged to met4 between the straps (400 ohms of vias a segment) or left
+# met3 for met1. We leave out the stacks of the rail along the top of the
+# repeaters' row over the east run, which frees four tracks there. Stacks
+# within 20 um of a repeater stay, since its current comes through them.
+set rail_y [expr {[$core yMin] + (round(($centre_y - [$core yMin]) / double($row_height)) + 1) * $row_height}]
+set strap_pitch [expr {round($::env(PDN_MET4_PITCH) * $dbu)}]
+set run_low [expr {min($pin_x, $centre_x) - $strap_pitch}]
+set run_high [expr {max($pin_x, $centre_x) + $strap_pitch}]
+set keep [expr {round(20 * $dbu)}]
+set band [expr {round(0.5 * $dbu)}]
+set repeater_xs {}
+foreach buffer $trunk_cells {
+  lassign [$buffer getLocation] x y
+  if {abs($y + $row_height - $rail_y) < $band} {
+    lappend repeater_xs [expr {$x + [[$buffer getMaster] getWidth] / 2}]
+  }
+}
+set removed 0
+foreach net_name [list $::env(POWER_NET) $::env(GROUND_NET)] {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box yMin] < $rail_y - $band || [$box yMax] > $rail_y + $band} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$x < $run_low || $x > $run_high} continue
+      if {[lsearch -exact [lmap repeater_x $repeater_xs {expr {abs($x - $repeater_x) < $keep}}] 1] >= 0} continue
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [[$box getBlockVia] getBottomLayer]
+        } else {
+          set via [$via getBottomLayer]
+        }
+        if {[$via getName] ni {met1 met2 met3}} continue
+      } elseif {[[$box getTechLayer] getName] ni {met2 met3}} {
+        continue
+      }
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts [format "cts: %d rail via shapes left out at y %.2f from x %.1f to %.1f, %d repeaters kept" \
+  $removed [expr {double($rail_y) / $dbu}] [expr {double($run_low) / $dbu}] \
+  [expr {double($run_high) / $dbu}] [llength $repeater_xs]]
+
 # The repeaters are legalised now and then kept where they are and as they are.
 kit_cell_padding
 detailed_placement
