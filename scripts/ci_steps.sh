@@ -78,6 +78,16 @@ report equiv $?
 wait $equiv_fast_pid
 report equiv-fast $?
 
+# Bench reset rules on patched copies of the report side
+taskset -c 9-11 tb/reset_faults.sh > "$out/reset-faults.log" 2>&1 &
+faults_pid=$!
+DESIGN_JSON=designs/fsync_fast.json taskset -c 12-14 tb/reset_faults.sh > "$out/reset-faults-fast.log" 2>&1 &
+faults_fast_pid=$!
+wait $faults_pid
+report reset-faults $?
+wait $faults_fast_pid
+report reset-faults-fast $?
+
 wait $function_pid
 function_status "$out/function.log" $?
 report function $?
