@@ -118,7 +118,7 @@ differs from the ungated design in a cycle in which it is read. The SRAM
 gates give the macros the edges they had for every access, back to back
 included, and scan shift reaches every register and macro through the test
 enable. The first case below was found while the gates were built, before
-the review, and the last two in the builds of the gated netlists after it.
+the review, and the last four in the builds of the gated netlists after it.
 
 .. table:: Cases of the review of the power plan
 
@@ -147,8 +147,23 @@ the review, and the last two in the builds of the gated netlists after it.
        on two gated clocks, shared one array. Sign-off's reading of the            (02c6299).                                       005adb6, both grades
        RTL kept it as a memory with two write clocks and stopped
        with an error in both grades.
-   7   With the read data gate's enable inverted or held at 1, the       medium    None in the design; the bench needs a check of   mutation runs of the build of 005adb6
-       bench still passes: the kit's SRAM model holds ``dout0`` while              the load cycle or an SRAM model that drives X    (survivors 0 and 101 in ``fsync``, 0
-       its clock is gated, so a register that loads in other cycles                outside it, which the locked bench does not      and 100 in ``fsync_fast``), listed in
-       still holds the right word when it is used.                                 allow.                                           ``tb/pending``
+   7   With the read data gate's enable inverted or held at 1, the       medium    None in the design. The bench and sign-off's     bench runs on ``tb/sram_macro.v``: all
+       bench still passes: the kit's SRAM model holds ``dout0`` while              simulations use a model of the macro of our      twelve runs of each grade fail on one-bank
+       its clock is gated, so a register that loads in other cycles                own, which shows the complement of the last      copies of both mutants (c3a1cbb). Sign-
+       still holds the right word when it is used.                                 word outside the read window (specification,     off's mutation runs of release 1.2 catch
+                                                                                   Read window).                                    them (0 and 101, 0 and 100), with 30 of 30
+                                                                                                                                    and 19 of 20 caught in each grade and
+                                                                                                                                    99.5% of lines covered
+   8   A netlist that starts from a random state raised ``rpt_valid``    medium    None in the design. The bench reads no output    ``tb/reset_faults.sh`` in CI, both grades,
+       at time 0, before the power-on reset, and the bench's report-               before a rising edge of its domain's clock has   and sign-off's gate-level runs of release
+       reset process took it as an offered word. The final netlist of              passed with the reset low, and its stimulus      1.2 from seeds 1 to 3 and all ones
+       ``fsync`` failed ``reset_rpt`` from seed 3 in the build of                  reacts to outputs only once the domain is
+       005adb6.                                                                    released (79385e8).
+   9   The met3 pads of the rail via stacks stand 2.39 um apart along    medium    Along the east run, the rail at the top of the   own clock check and trunk route by layer
+       each met4 strap, and the double-width trunk needs 0.6 um of                 repeaters' row has no via stacks except within   on the layouts of release 1.2 (its run
+       space on each side, of which the best met3 track leaves 0.55.               20 um of a repeater, which frees four met3       record), sign-off's ir check
+       The router jogged to met4 at every strap (518 and 533 ohms a                tracks (edfca27). The static IR drop is
+       segment) or led 500 um of ``fsync_fast``'s second segment on                measured again.
+       met1 (1,112 ohms), and the trunk segment missed its 1.3 ns
+       budget by 7 and 27 ps.
    ==  ================================================================  ========  ===============================================  ==========================================

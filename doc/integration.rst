@@ -373,24 +373,25 @@ The chains hold 11,292 flops, and loading the longest takes 1,415 shift
 cycles, or 71 us at 20 MHz. Chain 8 is on ``clk_rpt`` and the others on
 ``clk_sym``, as in ``fsync``.
 
-Changes in the next release
----------------------------
+Changes in release 1.2
+----------------------
 
-Release 1.2 is not made yet. Its layouts so far, the build of commit 005adb6
-(run record ``runs/2026-12-21-power-recovery.rst``), change what the top
-level sees in the following, and in nothing else: outlines, pins, supply
-straps, port budgets and modes are those of release 1.1.
+Release 1.2 (run record ``runs/2026-12-21-release-1.2.rst``) changes what the
+top level sees in the following, and in nothing else: outlines, pins,
+supply straps, port budgets and modes are those of release 1.1.
 
 *Power.* The SRAMs and the register groups that load seldom are clocked
 through clock gates. On the sign-off workload at tt the block draws 84.5 mW
 in ``fsync`` and 108.7 mW in ``fsync_fast`` (estimates, against 109.0 and
 130.8 mW), each counting 8 x 5 mW assumed for the SRAMs, within the goals of
-90 and 112 mW. Sign-off's static IR drop is 0.026% and 0.027% on the worse
-rail. With 46.9 and 60.4 mA per rail over 63 straps, a strap fed at both
+90 and 112 mW. Sign-off's static IR drop is 0.141% and 0.069% on the worse
+rail (0.026% and 0.027% in the build of 005adb6): along the clock trunk's
+east run one rail has no via stacks to the straps, so that the trunk keeps
+to a met3 track, and its cells are fed from the stacks further along. With 46.9 and 60.4 mA per rail over 63 straps, a strap fed at both
 ends drops 5.7 mV (0.32%) and 7.4 mV (0.41%) at its middle, so the block's
 share is about 0.35% and 0.44% per rail (estimates).
 
-.. table:: Power of the build of 005adb6 on the sign-off workload at tt by group, in mW (estimates)
+.. table:: Power of the build of 005adb6 on the sign-off workload at tt by group, in mW (estimates; release 1.2 within 0.1 mW of it)
 
    =========================  =========  ==============
    Group                      ``fsync``  ``fsync_fast``
@@ -418,25 +419,26 @@ of the other gated registers, and are no longer the earliest sinks. In
 shift, ``scan_en`` opens every gate, so every macro sees every edge as
 before.
 
-.. table:: Clock arrival of the build of 005adb6 at the registers and SRAMs, from the clock pin, in ns (measured)
+.. table:: Clock arrival of release 1.2 at the registers and SRAMs, from the clock pin, in ns (measured)
 
    ===========  ======  =====================  =====================  =====================  =====================
    Clock        Corner  ``fsync`` mean         ``fsync`` earliest,    ``fsync_fast`` mean    ``fsync_fast``
                                                latest, no derate                             earliest, latest
    ===========  ======  =====================  =====================  =====================  =====================
-   ``clk_sym``  ss      3.073                  2.829, 3.220           3.010                  2.800, 3.176
-   ``clk_sym``  ff      1.187                  1.108, 1.233           1.176                  1.097, 1.238
-   ``clk_rpt``  ss      0.536                  0.533, 0.537           0.535                  0.533, 0.536
+   ``clk_sym``  ss      3.018                  2.790, 3.139           2.988                  2.787, 3.149
+   ``clk_sym``  ff      1.169                  1.096, 1.210           1.158                  1.080, 1.219
+   ``clk_rpt``  ss      0.537                  0.534, 0.538           0.534                  0.532, 0.536
    ``clk_rpt``  ff      0.216                  0.215, 0.217           0.215                  0.214, 0.216
    ===========  ======  =====================  =====================  =====================  =====================
 
-The port budgets count from these mean arrivals, 3.07 ns (``fsync``) and
-3.01 ns (``fsync_fast``) for ``clk_sym`` at ss, against 3.19 and 3.13 ns at
-release 1.1. The latest ``clk_sym`` arrival with derate is 3.46 and 3.40 ns
-by the project's own check. The integration constraints of the build give
-``in_*`` ``-max 8.227`` and ``-min 1.128`` in ``fsync``, and are up to
-0.15 ns tighter on setup and 0.09 ns on hold than the signed-off
-constraints (both at ``in_ready``), never looser.
+The port budgets count from these mean arrivals, 3.02 ns (``fsync``) and
+2.99 ns (``fsync_fast``) for ``clk_sym`` at ss, against 3.19 and 3.13 ns at
+release 1.1. The latest ``clk_sym`` arrival with derate is 3.31 and 3.32 ns
+by the project's own check. The integration constraints of the release give
+``in_*`` ``-max 8.169`` and ``-min 1.110`` in ``fsync`` (``-max 8.137`` and
+``-min 1.100`` in ``fsync_fast``), and are up to 0.21 ns tighter on setup
+(``out_*`` and ``seed_*``) and 0.06 ns on hold than the signed-off
+constraints, never looser.
 
 *Scan.* The chains of ``fsync`` hold 1,227 to 1,249 flops on ``clk_sym``
 (1,402 to 1,422 in ``fsync_fast``) and 38 on ``clk_rpt``; loading the

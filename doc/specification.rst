@@ -721,7 +721,8 @@ grade and the clock network by 2.4 and 2.9 mW; logic without a unit name
 rose by 0.9 mW in ``fsync_fast``. The run record of the power recovery
 gives the split by unit and kind. 7,596 of the 9,899 flops of ``fsync``
 (7,633 of 11,292) are behind a clock gate, and no enable flop is left on
-the free clock.
+the free clock. Release 1.2, with the same netlists, the SRAM model of our
+own and the trunk on one met3 track, drew 84.52 and 108.73 mW.
 
 Gating rules
 ~~~~~~~~~~~~
@@ -818,27 +819,25 @@ register, so the macros are clocked one gate deeper than at release 1.1.
 .. table:: Clock budget from the pin to the latest sink, at ss with the late derate, on sign-off's extraction
 
    ============================  =======  ==========================  ==========================
-   Segment                       Budget   ``fsync``, 1.1 / 005adb6    ``fsync_fast``, 1.1 / 005adb6
+   Segment                       Budget   ``fsync``, 1.1 / 1.2        ``fsync_fast``, 1.1 / 1.2
    ============================  =======  ==========================  ==========================
-   pin and trunk to the tree     1.3 ns   1.22 / 1.307 ns             1.30 / 1.327 ns
-   tree to the leaf clusters     1.9 ns   1.89 / 1.649 ns             1.76 / 1.579 ns
-   leaf clock gate copy          0.5 ns   0.51 / 0.501 ns             0.48 / 0.494 ns
-   total                         3.7 ns   3.61 / 3.457 ns             3.54 / 3.400 ns
+   pin and trunk to the tree     1.3 ns   1.22 / 1.180 ns             1.30 / 1.262 ns
+   tree to the leaf clusters     1.9 ns   1.89 / 1.638 ns             1.76 / 1.562 ns
+   leaf clock gate copy          0.5 ns   0.51 / 0.490 ns             0.48 / 0.499 ns
+   total                         3.7 ns   3.61 / 3.308 ns             3.54 / 3.323 ns
    ============================  =======  ==========================  ==========================
 
 The figures are the late arrivals along the path to the latest sink that
 ``make check-clock`` lists: for release 1.1 (two trunk segments, ungated
 netlists) on the routed layouts of release 1.0 and of the first layout of
-``fsync_fast``, and for the gated netlists on the build of commit 005adb6.
-The trunk now ends on the input of the tree's first level, and its last
-inverter drives that level's root net, 0.33 ns (``fsync``) and 0.37 ns
-(``fsync_fast``) on the extracted wires. The trunk segment is over its
-budget by 7 ps and 27 ps, and ``fsync``'s leaf gate copy by 1 ps, while the
-total is 0.24 and 0.30 ns within its budget and the insertion limit of
-3.8 ns; these misses stand as measured. The early-derate spread, which is
-not judged, is 0.699 and 0.687 ns (0.698 and 0.667 ns at release 1.1). The
-outline of ``fsync_fast`` keeps the distribution of ``fsync``, with 11,262
-clock sinks against 9,869.
+``fsync_fast``, and for release 1.2 on its own layouts. The trunk ends on
+the input of the tree's first level, and its last inverter drives that
+level's root net. Every segment is within its budget, the leaf gate copy of
+``fsync_fast`` by 1 ps. In the build of commit 005adb6, before the trunk
+kept to one met3 track, the trunk segment was 1.307 and 1.327 ns. The
+early-derate spread, which is not judged, is 0.648 and 0.665 ns (0.698 and
+0.667 ns at release 1.1). The outline of ``fsync_fast`` keeps the
+distribution of ``fsync``, with 11,262 clock sinks against 9,869.
 
 A spine that forked along the channel to two or four sub-roots, so that the
 builder would need fewer levels, was built and measured: the builder
