@@ -1,0 +1,574 @@
+#!/usr/bin/env python3
+"""Edits that turn a routed database into a synthesized netlist of a functional change.
+
+Both netlists are run on the same random values of the registers, macro outputs and inputs,
+so that every net of either has a signature of what it computes from them. A register, clock
+gate, macro pin or output whose input computes the same in both keeps the database's logic. For
+the others the new netlist's logic is copied in, back from the pin, until it reaches a net whose
+function the database already has.
+"""
+
+import argparse
+import collections
+import json
+import re
+import sys
+import zlib
+
+import numpy as np
+
+INVERTERS = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+BUFFERS = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate4sd\d|dlymetal6s\d|clkdlybuf4s\d+)_\d+$")
+FLOPS = re.compile(r"^(sky130_fd_sc_hd__)s?(e?df[a-z]+)_(\d+)$")
+CLOCK_GATES = re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+$")
+TIES = re.compile(r"sky130_fd_sc_hd__conb_\d+$")
+DIODES = re.compile(r"sky130_fd_sc_hd__diode_\d+$")
+SKIPPED_PINS = {"CLK", "SCD", "SCE", "GCLK"}
+
+# Random vectors: WORDS words of 64 bits for each net
+WORDS = 512
+# A signature that is true in fewer vectors than this, or false in fewer, is taken as rare and
+# never matched to another net, since two different rare functions can give the same signature.
+RARE = 64
+
+
+class Liberty:
+    """Output functions of the cells, from the slow corner's Liberty."""
+
+    def __init__(self, paths):
+        self.functions = {}
+        self.directions = {}
+        for path in paths:
+            self.read(path)
+
+    def read(self, path):
+        text = open(path).read()
+        for cell in re.finditer(r'\bcell\s*\(\s*"?([\w]+)"?\s*\)\s*\{', text):
+            name = cell.group(1)
+            body = self.block(text, cell.end() - 1)
+            functions = {}
+            directions = {}
+            for pin in re.finditer(r'\bpin\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{', body):
+                pin_body = self.block(body, pin.end() - 1)
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
+                if direction:
+                    directions[pin.group(1)] = direction.group(1)
+                function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin_body)
+                if function and direction and direction.group(1) == "output":
+                    functions[pin.group(1)] = function.group(1)
+            self.functions[name] = functions
+            self.directions[name] = directions
+
+    @staticmethod
+    def block(text, start):
+        depth = 0
+        for index in range(start, len(text)):
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    return text[start:index + 1]
+        raise SystemExit("eco_netlist: unbalanced Liberty group")
+
+
+def compile_function(expression):
+    """A Liberty function as Python over numpy words, and its input pins."""
+    pins = sorted(set(re.findall(r"[A-Za-z_][\w]*", expression)))
+    python = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+    python = re.sub(r"\b1\b", "ONES", re.sub(r"\b0\b", "ZEROS", python))
+    python = re.sub(r"(?<![\w])([A-Za-z_]\w*)", lambda m: m.group(1) if m.group(1) in ("ONES", "ZEROS")
+                    else f"v['{m.group(1)}']", python)
+    # Juxtaposition is an AND in Liberty, which these cells never use.
+    return compile(python, expression, "eval"), [p for p in pins if p not in ("ONES", "ZEROS")]
+
+
+class Netlist:
+    """Instances, pins and nets of one dump of eco_dump.tcl."""
+
+    def __init__(self, path):
+        self.insts = {}
+        self.ports = {}
+        self.drivers = {}
+        self.sinks = collections.defaultdict(list)
+        inst = None
+        with open(path) as file:
+            for line in file:
+                fields = line.rstrip("\n").split("\t")
+                kind = fields[0]
+                if kind == "B":
+                    name, direction, net = fields[1:4]
+                    self.ports[name] = (direction, net)
+                    if net != "-":
+                        if direction == "INPUT":
+                            self.drivers[net] = ("port", name)
+                        else:
+                            self.sinks[net].append(("port", name))
+                elif kind == "N":
+                    continue
+                elif kind == "I":
+                    name, master, x, y, status, orient = fields[1:7]
+                    inst = {"name": name, "master": master, "x": int(x), "y": int(y), "pins": {}, "dirs": {}}
+                    self.insts[name] = inst
+                elif kind == "P":
+                    pin, direction, net = fields[1:4]
+                    inst["pins"][pin] = net
+                    inst["dirs"][pin] = direction
+                    if net == "-":
+                        continue
+                    if direction == "OUTPUT":
+                        self.drivers[net] = (inst["name"], pin)
+                    else:
+                        self.sinks[net].append((inst["name"], pin))
+                else:
+                    raise SystemExit(f"eco_netlist: unparsed line in {path}: {line.strip()}")
+
+    def outputs(self, inst):
+        return [pin for pin, direction in inst["dirs"].items() if direction == "OUTPUT"]
+
+    def inputs(self, inst):
+        return [pin for pin, direction in inst["dirs"].items() if direction != "OUTPUT"]
+
+
+def register_name(name):
+    """A register's name without the suffix that synthesis gives its mapping."""
+    return name.split("$", 1)[0]
+
+
+def is_anchor(master):
+    return bool(FLOPS.match(master) or CLOCK_GATES.match(master) or not master.startswith("sky130_fd_sc_hd__"))
+
+
+class Simulation:
+    """Values of every net of a netlist on the shared random values of the anchors and inputs."""
+
+    def __init__(self, netlist, liberty, compiled, variables):
+        self.netlist = netlist
+        self.liberty = liberty
+        self.compiled = compiled
+        self.variables = variables
+        self.values = {}
+
+    def variable(self, key):
+        if key not in self.variables:
+            generator = np.random.default_rng(zlib.crc32(key.encode()))
+            self.variables[key] = generator.integers(0, 2 ** 63, WORDS, dtype=np.uint64) * np.uint64(2) \
+                + generator.integers(0, 2, WORDS, dtype=np.uint64)
+        return self.variables[key]
+
+    def anchor_value(self, inst, pin):
+        master = inst["master"]
+        if FLOPS.match(master):
+            key = "reg:" + register_name(inst["name"])
+            value = self.variable(key)
+            return ~value if pin.endswith("_N") else value
+        if CLOCK_GATES.match(master):
+            return None
+        return self.variable(f"macro:{inst['name']}/{pin}")
+
+    def of(self, net):
+        if net in self.values:
+            return self.values[net]
+        self.values[net] = None
+        driver = self.netlist.drivers.get(net)
+        if driver is None:
+            return None
+        name, pin = driver
+        if name == "port":
+            value = self.variable("port:" + pin)
+        else:
+            inst = self.netlist.insts[name]
+            master = inst["master"]
+            if is_anchor(master):
+                value = self.anchor_value(inst, pin)
+            else:
+                code, pins = self.compiled[(master, pin)]
+                inputs = {}
+                for p in pins:
+                    n = inst["pins"].get(p, "-")
+                    inputs[p] = self.of(n) if n != "-" else None
+                if any(v is None for v in inputs.values()):
+                    value = None
+                else:
+                    value = eval(code, {"ONES": ONES, "ZEROS": ZEROS}, {"v": inputs})
+        self.values[net] = value
+        return value
+
+
+ONES = np.full(WORDS, np.uint64(2 ** 64 - 1), dtype=np.uint64)
+ZEROS = np.zeros(WORDS, dtype=np.uint64)
+
+
+def signature(value):
+    return None if value is None else value.tobytes()
+
+
+def count_ones(value):
+    return int(np.unpackbits(value.view(np.uint8)).sum())
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--new", required=True, help="dump of the synthesized netlist of the change")
+    parser.add_argument("--db", required=True, help="dump of the routed database")
+    parser.add_argument("--lib", action="append", required=True, help="Liberty with the cells' functions")
+    parser.add_argument("--tcl", required=True, help="edits, as calls of the ECO stage's procedures")
+    parser.add_argument("--summary", required=True, help="counts and lists, as JSON")
+    parser.add_argument("--prefix", default="eco_", help="prefix of new instance and net names")
+    args = parser.parse_args()
+
+    liberty = Liberty(args.lib)
+    new = Netlist(args.new)
+    db = Netlist(args.db)
+
+    compiled = {}
+    for netlist in (new, db):
+        for inst in netlist.insts.values():
+            master = inst["master"]
+            if is_anchor(master) or DIODES.match(master):
+                continue
+            functions = liberty.functions.get(master)
+            if not functions:
+                raise SystemExit(f"eco_netlist: no function for {master}")
+            for pin, function in functions.items():
+                if (master, pin) not in compiled:
+                    compiled[(master, pin)] = compile_function(function)
+
+    variables = {}
+    new_sim = Simulation(new, liberty, compiled, variables)
+    db_sim = Simulation(db, liberty, compiled, variables)
+
+    def is_buffered(net):
+        driver = db.drivers[net]
+        return driver[0] != "port" and bool(BUFFERS.match(db.insts[driver[0]]["master"]))
+
+    # Functions that the database has, by signature, and the net that carries each
+    db_by_signature = {}
+    for net, driver in db.drivers.items():
+        value = db_sim.of(net)
+        if value is None:
+            continue
+        ones = count_ones(value)
+        if ones < RARE or ones > WORDS * 64 - RARE:
+            continue
+        key = signature(value)
+        # A cell's own output wins over the outputs of its repair buffers.
+        if key not in db_by_signature or (is_buffered(db_by_signature[key]) and not is_buffered(net)):
+            db_by_signature[key] = net
+
+    # Anchors of the new netlist against the database's
+    def anchor_key(netlist, inst):
+        if FLOPS.match(inst["master"]):
+            return "reg:" + register_name(inst["name"])
+        return "cell:" + inst["name"]
+
+    db_anchor = {anchor_key(db, inst): name for name, inst in db.insts.items() if is_anchor(inst["master"])}
+    new_anchor = {anchor_key(new, inst): name for name, inst in new.insts.items() if is_anchor(inst["master"])}
+
+    def flop_kind(master):
+        match = FLOPS.match(master)
+        return match.group(2) if match else re.sub(r"_\d+$", "", master)
+
+    added_registers = []
+    removed_registers = []
+    kept_anchors = {}
+    enable_kind = {}
+    for key, name in new_anchor.items():
+        partner = db_anchor.get(key)
+        if partner is None:
+            if not FLOPS.match(new.insts[name]["master"]):
+                raise SystemExit(f"eco_netlist: new cell {name} is neither logic nor a register")
+            added_registers.append(name)
+        elif flop_kind(new.insts[name]["master"]) == flop_kind(db.insts[partner]["master"]):
+            kept_anchors[name] = partner
+        elif FLOPS.match(new.insts[name]["master"]) and {flop_kind(new.insts[name]["master"]),
+                                                          flop_kind(db.insts[partner]["master"])} == {"dfxtp", "edfxtp"}:
+            # A register that synthesis built with an enable pin in one netlist and with the enable
+            # in logic in the other is compared by its next state.
+            enable_kind[name] = partner
+        else:
+            added_registers.append(name)
+            removed_registers.append(partner)
+    for key, name in db_anchor.items():
+        inst = db.insts[name]
+        if key not in new_anchor and FLOPS.match(inst["master"]):
+            removed_registers.append(name)
+        elif key not in new_anchor and not re.search(r"_copy\d+$", name):
+            raise SystemExit(f"eco_netlist: {name} of the database has no counterpart")
+
+    # Copies of a clock gate take the edits of the gate
+    copies = collections.defaultdict(list)
+    for name in db.insts:
+        copy = re.match(r"(.*)_copy\d+$", name)
+        if copy and CLOCK_GATES.match(db.insts[name]["master"]):
+            copies[copy.group(1)].append(name)
+
+    # Realization of new nets: a database net of the same function, or new cells
+    new_nets = {}
+    new_cells = {}
+    memo = {}
+
+    def realize(net):
+        if net in memo:
+            return memo[net]
+        driver = new.drivers.get(net)
+        if driver is None:
+            raise SystemExit(f"eco_netlist: net {net} of the new netlist has no driver")
+        if driver[0] == "port":
+            memo[net] = db.ports[driver[1]][1]
+            return memo[net]
+        inst = new.insts[driver[0]]
+        if is_anchor(inst["master"]):
+            name = kept_anchors.get(driver[0])
+            if name is not None:
+                db_net = db.insts[name]["pins"].get(driver[1], "-")
+                if db_net == "-":
+                    raise SystemExit(f"eco_netlist: {name}/{driver[1]} is open in the database")
+                memo[net] = db_net
+                return db_net
+            memo[net] = new_net_name(net)
+            return memo[net]
+        value = new_sim.of(net)
+        if value is not None:
+            found = db_by_signature.get(signature(value))
+            if found is not None:
+                memo[net] = found
+                return found
+        memo[net] = new_net_name(net)
+        if driver[0] not in new_cells:
+            new_cells[driver[0]] = f"{args.prefix}{len(new_cells)}"
+            for pin in new.inputs(inst):
+                if inst["pins"].get(pin, "-") != "-":
+                    realize(inst["pins"][pin])
+            for pin in new.outputs(inst):
+                if inst["pins"].get(pin, "-") != "-":
+                    memo.setdefault(inst["pins"][pin], new_net_name(inst["pins"][pin]))
+        return memo[net]
+
+    def new_net_name(net):
+        if net not in new_nets:
+            new_nets[net] = f"{args.prefix}net_{len(new_nets)}"
+        return new_nets[net]
+
+    # Anchor pins whose function changed
+    reconnect = []
+    changed_anchors = collections.Counter()
+    for name, partner in kept_anchors.items():
+        inst = new.insts[name]
+        for pin in new.inputs(inst):
+            if pin in SKIPPED_PINS:
+                continue
+            net = inst["pins"].get(pin, "-")
+            db_net = db.insts[partner]["pins"].get(pin, "-")
+            if net == "-" and db_net == "-":
+                continue
+            if net == "-" or db_net == "-":
+                raise SystemExit(f"eco_netlist: {partner}/{pin} is open in one netlist only")
+            new_value = new_sim.of(net)
+            db_value = db_sim.of(db_net)
+            # Clocks have no value in either netlist.
+            if new_value is None and db_value is None:
+                continue
+            if new_value is not None and db_value is not None and np.array_equal(new_value, db_value):
+                continue
+            target = realize(net)
+            reconnect.append((partner, pin, target))
+            changed_anchors[name.split(".")[0]] += 1
+            for copy in copies.get(partner, []):
+                reconnect.append((copy, pin, target))
+
+    # Registers with and without an enable pin: the next state is D where DE is 1, else Q.
+    tie_cells = []
+    mux_cells = []
+
+    def next_state(netlist, simulation, inst):
+        value = simulation.of(inst["pins"]["D"])
+        if "DE" not in inst["pins"]:
+            return value
+        enable = simulation.of(inst["pins"]["DE"])
+        own = simulation.of(inst["pins"]["Q"])
+        if value is None or enable is None or own is None:
+            return None
+        return (enable & value) | (~enable & own)
+
+    for name, partner in enable_kind.items():
+        inst = new.insts[name]
+        db_inst = db.insts[partner]
+        new_value = next_state(new, new_sim, inst)
+        db_value = next_state(db, db_sim, db_inst)
+        if new_value is not None and db_value is not None and np.array_equal(new_value, db_value):
+            continue
+        changed_anchors[name.split(".")[0]] += 1
+        if "DE" in db_inst["pins"]:
+            # The database's register keeps its enable pin, held at 1 by a tie cell of its own.
+            reconnect.append((partner, "D", realize(inst["pins"]["D"])))
+            tie_net = f"{args.prefix}tie_net_{len(tie_cells)}"
+            tie_cells.append((f"{args.prefix}tie_{len(tie_cells)}", tie_net, partner))
+            reconnect.append((partner, "DE", tie_net))
+        else:
+            # A multiplexer before the database's register takes the enable.
+            mux_net = f"{args.prefix}mux_net_{len(mux_cells)}"
+            mux_cells.append((f"{args.prefix}mux_{len(mux_cells)}", mux_net, partner, db_inst["pins"]["Q"],
+                              realize(inst["pins"]["D"]), realize(inst["pins"]["DE"])))
+            reconnect.append((partner, "D", mux_net))
+
+    # Outputs
+    for port, (direction, db_net) in db.ports.items():
+        if direction != "OUTPUT" or port.startswith("scan_out"):
+            continue
+        net = new.ports[port][1]
+        new_value = new_sim.of(net)
+        db_value = db_sim.of(db_net)
+        if new_value is not None and db_value is not None and np.array_equal(new_value, db_value):
+            continue
+        raise SystemExit(f"eco_netlist: output {port} changes, which this script does not edit")
+
+    # New registers and their cones
+    for name in added_registers:
+        inst = new.insts[name]
+        for pin in new.inputs(inst):
+            if pin in SKIPPED_PINS or inst["pins"].get(pin, "-") == "-":
+                continue
+            realize(inst["pins"][pin])
+        for pin in new.outputs(inst):
+            if inst["pins"].get(pin, "-") != "-":
+                realize(inst["pins"][pin])
+
+    # Scan inputs through each removed register go on to the register after it.
+    bridges = []
+    for name in removed_registers:
+        inst = db.insts[name]
+        q_net = inst["pins"].get("Q", "-")
+        scd_net = inst["pins"].get("SCD", "-")
+        for sink in db.sinks.get(q_net, []):
+            if sink[0] == "port":
+                raise SystemExit(f"eco_netlist: a chain ends on removed register {name}")
+            if sink[0] not in removed_registers and (sink[1] == "SCD" or BUFFERS.match(db.insts[sink[0]]["master"])
+                                                     or INVERTERS.match(db.insts[sink[0]]["master"])):
+                bridges.append((sink[0], sink[1], scd_net))
+
+    # Cells that lose every reader go, and so do the cells before them that then read for nothing.
+    gone = set(removed_registers)
+    changed_pins = {(name, pin) for name, pin, _ in reconnect}
+    readers = {}
+    for net, sinks in db.sinks.items():
+        readers[net] = [s for s in sinks if (s[0], s[1]) not in changed_pins]
+    for name, pin, net in bridges:
+        readers.setdefault(net, []).append((name, pin))
+    reconnect.extend(bridges)
+    while True:
+        more = []
+        for name, inst in db.insts.items():
+            if name in gone or is_anchor(inst["master"]) or DIODES.match(inst["master"]):
+                continue
+            outputs = [inst["pins"][p] for p in db.outputs(inst) if inst["pins"][p] != "-"]
+            if not outputs or not any(db.sinks.get(net) for net in outputs):
+                continue
+            if all(all(s[0] != "port" and (s[0] in gone or DIODES.match(db.insts[s[0]]["master"]))
+                       for s in readers.get(net, [])) for net in outputs):
+                more.append(name)
+        if not more:
+            break
+        gone.update(more)
+    for name, inst in db.insts.items():
+        if DIODES.match(inst["master"]) and name not in gone:
+            net = inst["pins"].get("DIODE", "-")
+            driver = db.drivers.get(net)
+            if driver is not None and driver[0] in gone:
+                gone.add(name)
+
+    # Places of new cells: the mean of the database cells they connect to, then of their neighbours
+    db_net_of = {}
+    position = {}
+    cells = list(new_cells) + added_registers
+    for _ in range(8):
+        for name in cells:
+            inst = new.insts[name]
+            points = []
+            for pin, net in inst["pins"].items():
+                if net == "-" or pin in SKIPPED_PINS:
+                    continue
+                target = memo.get(net)
+                if target in db.drivers or target in db.sinks:
+                    for other in [db.drivers.get(target)] + db.sinks.get(target, []):
+                        if other and other[0] != "port" and other[0] not in gone:
+                            points.append((db.insts[other[0]]["x"], db.insts[other[0]]["y"]))
+                for other in [new.drivers.get(net)] + new.sinks.get(net, []):
+                    if other and other[0] in position and other[0] != name:
+                        points.append(position[other[0]])
+            if points:
+                position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    for name in cells:
+        if name not in position:
+            raise SystemExit(f"eco_netlist: no place for {name}")
+
+    # Edits
+    edits = []
+    for name in sorted(gone):
+        edits.append(f"eco_delete {{{name}}}")
+    for net in sorted(set(new_nets.values())):
+        edits.append(f"eco_make_net {{{net}}}")
+    for name in cells:
+        inst = new.insts[name]
+        master = inst["master"]
+        flop = FLOPS.match(master)
+        cell_name = name if flop else new_cells[name]
+        if flop:
+            master = f"{flop.group(1)}s{flop.group(2)}_{flop.group(3)}"
+        x, y = position[name]
+        edits.append(f"eco_make_cell {{{cell_name}}} {master} {int(x)} {int(y)}")
+        for pin, net in inst["pins"].items():
+            if net == "-" or pin in SKIPPED_PINS:
+                continue
+            # An output whose function the database already has stays open.
+            if inst["dirs"][pin] == "OUTPUT" and memo[net] not in new_nets.values():
+                continue
+            edits.append(f"eco_connect {{{cell_name}}} {pin} {{{memo[net]}}}")
+        if flop:
+            clock = new.drivers.get(inst["pins"]["CLK"])
+            group = "port:" + clock[1] if clock[0] == "port" else clock[0]
+            edits.append(f"eco_clock_flop {{{cell_name}}} {{{group}}}")
+    for cell, net, partner in tie_cells:
+        x, y = db.insts[partner]["x"], db.insts[partner]["y"]
+        edits.append(f"eco_make_net {{{net}}}")
+        edits.append(f"eco_make_cell {{{cell}}} sky130_fd_sc_hd__conb_1 {x} {y}")
+        edits.append(f"eco_connect {{{cell}}} HI {{{net}}}")
+    for cell, net, partner, own, data, enable in mux_cells:
+        x, y = db.insts[partner]["x"], db.insts[partner]["y"]
+        edits.append(f"eco_make_net {{{net}}}")
+        edits.append(f"eco_make_cell {{{cell}}} sky130_fd_sc_hd__mux2_1 {x} {y}")
+        edits.append(f"eco_connect {{{cell}}} A0 {{{own}}}")
+        edits.append(f"eco_connect {{{cell}}} A1 {{{data}}}")
+        edits.append(f"eco_connect {{{cell}}} S {{{enable}}}")
+        edits.append(f"eco_connect {{{cell}}} X {{{net}}}")
+    for name, pin, target in reconnect:
+        if name not in gone:
+            edits.append(f"eco_connect {{{name}}} {pin} {{{target}}}")
+    for name in added_registers:
+        edits.append(f"eco_scan_flop {{{name}}}")
+
+    with open(args.tcl, "w") as file:
+        file.write("# generated by scripts/eco_netlist.py\n")
+        file.write("\n".join(edits) + "\n")
+
+    summary = {
+        "new_cells": len(new_cells) + len(tie_cells) + len(mux_cells),
+        "enable_ties": len(tie_cells),
+        "enable_muxes": len(mux_cells),
+        "new_cells_by_master": dict(collections.Counter(new.insts[n]["master"] for n in new_cells)),
+        "added_registers": sorted(added_registers),
+        "removed_registers": sorted(removed_registers),
+        "removed_cells": len(gone),
+        "reconnected_pins": len([r for r in reconnect if r[0] not in gone]),
+        "changed_anchor_pins_by_unit": dict(changed_anchors),
+        "new_nets": len(set(new_nets.values())),
+        "vectors": WORDS * 64,
+    }
+    with open(args.summary, "w") as file:
+        json.dump(summary, file, indent=2)
+    print(json.dumps({k: v for k, v in summary.items() if not isinstance(v, list)}))
+
+
+if __name__ == "__main__":
+    sys.setrecursionlimit(20000)
+    main()
