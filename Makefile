@@ -12,6 +12,7 @@ include flow/lib/stages.mk
 include flow/lib/views.mk
 include scripts/checks.mk
 include ci.mk
+include eco/pls_turn/pls_turn.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
@@ -36,19 +37,31 @@ $(LAYOUT_DIR)/images/%.png: $(LAYOUT_DIR)/%.def scripts/layout_image.tcl
 	  IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) openroad -exit -no_init scripts/layout_image.tcl \
 	  > $(LAYOUT_DIR)/logs/image_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/image_$*.log; exit 1; }
 
-# The whole sign-off of both configurations from a clean checkout: for each,
-# every stage to the GDS, the sign-off command, the project's own checks on
-# sign-off's own extraction, and the hand-off views. Not run in CI. The two
-# configurations run side by side, each with its output kept together in the
-# log, and the sign-off runs take seven jobs each so that both fit the
-# machine's 15 cores. A failing sign-off still lets the rest run, and the
-# target then fails.
+# The whole sign-off of both configurations from a clean checkout. For each,
+# make builds release 1.2.1's layout to the GDS from the frozen sources, the
+# PLS turn ECO on it (eco/pls_turn), and signs off the ECO's layout, which is
+# the one handed over: the sign-off command, the project's own checks on
+# sign-off's own extraction, and the hand-off views. The frozen layouts are
+# not signed off again here, since the ECO's start check holds their DEF to
+# the sums that release 1.2.1 signed off; signoff-frozen does that. Not run in
+# CI. The two configurations run side by side, each with its output kept
+# together in the log, and the sign-off runs take seven jobs each so that
+# both fit the machine's 15 cores. A failing sign-off still lets the rest
+# run, and the target then fails.
 CONFIGS := fsync fsync_fast
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_SPEF = build/signoff/$(CONFIG)/parasitics/ss_100C_1v60.spef
 
-.PHONY: signoff signoff-config $(addprefix signoff-,$(CONFIGS))
+.PHONY: signoff signoff-frozen signoff-config $(addprefix signoff-,$(CONFIGS)) $(addprefix pls-signoff-,$(CONFIGS))
 signoff: kit
+	$(MAKE) --no-print-directory pls-src
+	$(MAKE) --no-print-directory -j 2 -k --output-sync=target SIGNOFF_JOBS=7 $(addprefix pls-signoff-,$(CONFIGS))
+
+$(addprefix pls-signoff-,$(CONFIGS)):
+	$(MAKE) --no-print-directory CONFIG=$(@:pls-signoff-%=%) pls-signoff-config
+
+# Release 1.2.1's sign-off of the frozen layouts
+signoff-frozen: kit
 	$(MAKE) --no-print-directory -j 2 -k --output-sync=target SIGNOFF_JOBS=7 $(addprefix signoff-,$(CONFIGS))
 
 $(addprefix signoff-,$(CONFIGS)):

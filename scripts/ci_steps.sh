@@ -39,14 +39,26 @@ make kit > "$out/kit.log" 2>&1
 report kit $?
 keep_kit="-o build/kit/inputs.sha256"
 
+# The patched copy of the PLS turn ECO
+make $keep_kit pls-src > "$out/pls-src.log" 2>&1
+report pls-src $?
+
 # Steps side by side, each on cores of its own out of 15
 # The cores also bound the early checks of ci-layout, which take every core they are given.
-checks=lock,design,bench,coverage,mutants
-taskset -c 0-4 signoff run signoff/fsync.toml --only $checks --out build/signoff/ci-function -j 5 \
-    > "$out/function.log" 2>&1 &
+# The frozen design's RTL and testbench are locked, so its mutants cannot change and run only in
+# the ECO's configurations, whose patch can.
+frozen_checks=lock,design,bench,coverage
+eco_checks=lock,design,bench,coverage,mutants
+function_run() {
+    local cores=$1 jobs=$2 config=$3 name=$4 checks=$5
+    taskset -c "$cores" signoff run "signoff/$config.toml" --only "$checks" --out "build/signoff/ci-$name" -j "$jobs" \
+        > "$out/$name.log" 2>&1
+}
+{ function_run 0-4 5 fsync function $frozen_checks; echo $? > "$out/function.status"; \
+  function_run 0-4 5 fsync_pls_turn function-eco $eco_checks; echo $? > "$out/function-eco.status"; } &
 function_pid=$!
-taskset -c 5-8 signoff run signoff/fsync_fast.toml --only $checks --out build/signoff/ci-function-fast -j 4 \
-    > "$out/function-fast.log" 2>&1 &
+{ function_run 5-8 4 fsync_fast function-fast $frozen_checks; echo $? > "$out/function-fast.status"; \
+  function_run 5-8 4 fsync_fast_pls_turn function-eco-fast $eco_checks; echo $? > "$out/function-eco-fast.status"; } &
 function_fast_pid=$!
 
 # Equivalence must see the thread count of the layout, or make redoes the placement.
@@ -89,13 +101,13 @@ wait $faults_fast_pid
 report reset-faults-fast $?
 
 wait $function_pid
-function_status "$out/function.log" $?
-report function $?
 wait $function_fast_pid
-function_status "$out/function-fast.log" $?
-report function-fast $?
+for name in function function-eco function-fast function-eco-fast; do
+    function_status "$out/$name.log" "$(cat "$out/$name.status" 2>/dev/null || echo 1)"
+    report $name $?
+done
 
-for name in function function-fast; do
+for name in function function-eco function-fast function-eco-fast; do
     grep -E '^(PASS|FAIL|ERROR|SIGNOFF) |^ +note: ' "$out/$name.log" | sed "s/^/ci: $name: /"
 done
 echo "$passed passed, $failed failed"

@@ -31,7 +31,7 @@ endef
 views: views-netlist views-lef views-spef views-lib views-sdc
 	@cat $(VIEWS_CHECK_DIR)/scan_chains.txt $(VIEWS_CHECK_DIR)/arrivals_*.txt $(VIEWS_CHECK_DIR)/parasitics.txt \
 	  $(VIEWS_CHECK_DIR)/abstract_check.txt $(VIEWS_CHECK_DIR)/timing_model_check.txt > $(VIEWS_CHECK_DIR)/figures.txt
-	cd $(LAYOUT_DIR) && $(SHA256) final.def final.gds $(addprefix views/,$(notdir $(VIEW_NETLISTS) $(VIEW_ABSTRACT) \
+	cd $(VIEWS_DIR)/.. && $(SHA256) final.def final.gds $(addprefix views/,$(notdir $(VIEW_NETLISTS) $(VIEW_ABSTRACT) \
 	  $(VIEW_PARASITICS) $(VIEW_MODELS) $(VIEW_CONSTRAINTS))) > views/SHA256SUMS
 	@echo "views: $(VIEWS_DIR), figures in $(VIEWS_CHECK_DIR)/figures.txt, sums of the hand-off files in $(VIEWS_DIR)/SHA256SUMS"
 

@@ -1,0 +1,69 @@
+include = "signoff/fsync_fast.limits.toml"
+design = "build/pls_turn/src/designs/fsync_fast.json"
+
+# The PLS turn on release 1.2.1's routed fsync_fast (one transform per cycle), by the ECO of eco/pls_turn
+patience = 3
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/sram_macro.v"]
+
+[files]
+synth = "build/pls_turn/syn_fast/fsync.v"
+def = "build/pls_turn/fsync_fast/final.def"
+gds = "build/pls_turn/fsync_fast/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fsync.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fsync.sdc"]
+
+# Scan ports in func
+# The specification budgets the scan ports in shift alone. In func the SDC drops their setup checks
+# (scan_in reaches only the first flops' scan data pins, and scan_out only shows chain ends, which
+# make check-scan-ports shows on the netlist) and keeps their hold checks; the budget below is the
+# tester's budget of the shift mode, which the SDC's input and output delays in func still carry.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# SRAM pins
+[[timing.macro_pin]]
+name = ["*/addr0*", "*/wmask0*", "*/addr1*"]
+reason = "the SRAM view limits address and mask pins to 0.04 ns, which no cell meets; the SDC holds them to 0.5 ns"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_sym_n", "rst_rpt_n"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_report.request", "u_report.acknowledge"]
+reason = "four-phase request and acknowledge of the report, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_report.crossing"]
+reason = "the report word is loaded before the request rises and held until the acknowledge returns; rpt_data takes it on the synchronized request"
+
+# The ECO against the routed database of release 1.2.1, as make rebuilds it
+[frozen]
+start = "build/fsync_fast/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a functional ECO keeps the block's outline, ports and pins for the top; placement and the clock tree change where the new cells join them, which the goals below bound"
