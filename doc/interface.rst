@@ -42,7 +42,9 @@ Ports
    ``scan_out``        out  9      both       chain outputs
    ==================  ===  =====  =========  ====================================================
 
-All seed ports are two's complement except ``seed_pls``. The seed is valid
+All seed ports are two's complement except ``seed_pls``. ``seed_pls`` is
+decoded with the reading of the PLS that ``pls_unturned`` selected for the
+frame's lag (see `Configuration packet`_). The seed is valid
 on the beat that carries ``out_sof`` and holds until the next such beat is
 offered. Before the first tagged beat after a reset the seed ports are 0.
 
@@ -72,18 +74,28 @@ an untagged one, after a reset, or after a complete packet.
    ====  =============  ===========================================
    Beat  Bits           Field
    ====  =============  ===========================================
+   0     15             ``pls_unturned``
    0     1 to 0         code index ``n``, bits 17 to 16
    1     15 to 0        code index ``n``, bits 15 to 0
    2     3 to 0         threshold, bits 19 to 16
    3     15 to 0        threshold, bits 15 to 0
    ====  =============  ===========================================
 
+``pls_unturned`` chooses how the decoder reads the 64 PLS symbols of codes
+128 to 255. At 0, its value after a reset, they are read turned by +90
+degrees against the SOF, as release 1.3 reads DVB-S2X. At 1 they are read
+in phase with the SOF, as in release 1.2. The bit was ignored before
+release 1.3, so a packet written for release 1.2 gets the turned reading.
+The specification gives the decoding and the evidence for the turn.
+
 Bits not listed are ignored. A symbol between beats of one packet discards
 the beats taken so far, and the next report sets the flag
 ``packet_dropped``. A complete packet applies to every frame that starts
 after its last beat. Its values are swapped in when the first lag after the
-packet is evaluated, 5,994 symbols later. A packet that completes while an
-earlier one is waiting for its swap is discarded and flagged in the same way.
+packet is evaluated, 5,994 symbols later, and each lag is decoded with the
+``pls_unturned`` in force when it is evaluated. A packet that completes
+while an earlier one is waiting for its swap is discarded and flagged in the
+same way.
 The input never stalls on a packet.
 
 Symbol output
@@ -147,9 +159,10 @@ straight through.
    Reset            Outcome
    ===============  ==========================================================================
    ``rst_sym_n``    The line, the windows, the peak search, the decoder, the configuration
-                    (back to ``n = 0`` and a threshold of 4,000), the waiting report and
-                    both flags are cleared. ``in_ready`` and ``out_valid`` go low, and the
-                    seed ports go to 0. The line refills before ``out_valid`` rises again.
+                    (back to ``n = 0``, a threshold of 4,000 and ``pls_unturned = 0``), the
+                    waiting report and both flags are cleared. ``in_ready`` and
+                    ``out_valid`` go low, and the seed ports go to 0. The line refills
+                    before ``out_valid`` rises again.
                     A report whose request was raised before the reset arrives whole or not
                     at all, because the data register has no reset, and the symbol domain
                     starts no new crossing until the acknowledge is low.

@@ -23,10 +23,12 @@ Frame geometry
 --------------
 
 A frame starts with a 90-symbol PL header: the 26-symbol SOF and the 64-symbol
-PLS code, both pi/2-BPSK. Slots of 90 symbols follow, with a 36-symbol pilot
-block after every 16 slots. The pilots and the payload are scrambled by the
-PL scrambler, whose index ``i`` counts from 0 at the first symbol after the
-header (ETSI EN 302 307-1, clause 5.5.4).
+PLS code, both pi/2-BPSK. As release 1.3 reads the standard, the PLS symbols
+of codes 128 to 255 are turned by a further +90 degrees against the SOF (see
+`Header decoder`_ and `Open items`_). Slots of 90 symbols follow, with a
+36-symbol pilot block after every 16 slots. The pilots and the payload are
+scrambled by the PL scrambler, whose index ``i`` counts from 0 at the first
+symbol after the header (ETSI EN 302 307-1, clause 5.5.4).
 
 .. table:: Windows correlated for one lag
 
@@ -91,8 +93,10 @@ result is 9 bits signed, because -128 negates to 128.
 The SOF is ``0x18D2E82``, sent most significant bit first. SOF symbol ``k``
 carries bit ``b(k)`` and has ``a = 2 b(k) + (k mod 2)`` (modulo 4). A PLS
 symbol ``k`` (26 to 89) is removed with ``a = k mod 2``, and its data bit
-stays in the sign. Pilot symbol ``k`` of block ``p`` has ``a = R_n(i)``, the
-PL scrambler's value at its index ``i``.
+stays in the sign. A turned PLS symbol is the same point multiplied by
+``j``, so after this removal its data bit is in the quadrature component.
+Pilot symbol ``k`` of block ``p`` has ``a = R_n(i)``, the PL scrambler's
+value at its index ``i``.
 
 PL scrambler
 ~~~~~~~~~~~~
@@ -250,8 +254,11 @@ Header decoder
 ~~~~~~~~~~~~~~
 
 The decoder reads the 90 header symbols ``r(0..89)`` of the winning lag from
-segment D and works in two passes. Its inputs are those symbols and the
-winning bin ``b`` (read as -8 to 7).
+segment D and works in three passes. Its inputs are those symbols, the
+winning bin ``b`` (read as -8 to 7) and the lag's ``pls_unturned`` (see
+`Configuration`_). The decoder takes ``pls_unturned`` at its start and holds
+it for the whole decode, and a restart on a better lag takes the new lag's
+bit.
 
 Derotation uses an 8-bit phase ``t`` (256 steps a turn) and a table of
 ``COS(t) = round(127 cos(2 pi t / 256))`` and
@@ -290,6 +297,20 @@ The SOF correlation is ``C = sum of v(k)`` over the SOF (k = 0 to 25). Each
 PLS symbol gives a soft value
 ``soft(k) = (vI(k) CI + vQ(k) CQ) >>> 10`` (13 bits signed).
 
+Turn pass. The symbols 26 to 89 are read again and derotated at the same
+``t(k)`` as in the fine pass. With ``pls_unturned = 0`` each gives the soft
+value in quadrature to ``C``,
+``soft'(k) = (vQ(k) CI - vI(k) CQ) >>> 10`` (13 bits signed), and with
+``pls_unturned = 1`` it gives ``soft(k)`` once more. The turn pass runs at
+both settings, so the decode takes the same time at both. It leaves ``C``,
+and so the seed, unchanged.
+
+The sign of ``soft'`` follows from the turn. A turned symbol gives
+``v'(k) = j v(k)``, where ``v(k)`` is what the same symbol gives unturned,
+in phase with ``C`` when it is clean. Then ``Re(v' conj C)`` is 0, and
+``Im(v' conj C) = vQ' CI - vI' CQ`` equals ``Re(v conj C)``, so ``soft'``
+carries the bit with the sign that ``soft`` has for an unturned symbol.
+
 Seed. ``seed_corr = C (1 - j)``, that is ``seed_corr_i = CI + CQ`` and
 ``seed_corr_q = CQ - CI``. This is the SOF correlation with the true
 conjugates of the known symbols, scaled by the square root of 2, and its phase
@@ -305,10 +326,19 @@ PLS decoding. The 8-bit PLS code ``P = p7 ... p0`` is sent as 64 bits ``y``
 ``g(i)`` is bit ``31 - i``. The sent bits are ``y`` plus the header
 scrambling word ``0x719D83C953422DFA``, most significant bit first. Codes 0
 to 127 are those of DVB-S2, and codes 128 and up are the DVB-S2X MODCODs.
+The SOF and the PLS symbols of codes 0 to 127 keep the pi/2-BPSK mapping of
+DVB-S2 (see `Rotations`_). The PLS symbols of codes 128 to 255 are those
+points multiplied by ``j``. At an even position, counted from the first SOF
+symbol, a scrambled 0 is then sent as ``(-1 + j)/sqrt(2)`` and a 1 as
+``(1 - j)/sqrt(2)``, and at an odd position as ``(-1 - j)/sqrt(2)`` and
+``(1 + j)/sqrt(2)``.
 
-The decoder descrambles the soft values into ``q(m) = soft(26 + m)``,
-negated where the scrambling bit is 1. For each hypothesis of ``(p7, p0)``,
-in the order (0,0), (0,1), (1,0), (1,1):
+The decoder descrambles the soft values into ``q(m)``, negated where the
+scrambling bit is 1. For the hypotheses with ``p7 = 0``, ``q(m)`` is taken
+from ``soft(26 + m)``. For those with ``p7 = 1`` it is taken from
+``soft'(26 + m)`` when ``pls_unturned = 0`` and from ``soft(26 + m)`` when
+``pls_unturned = 1``. For each hypothesis of ``(p7, p0)``, in the order
+(0,0), (0,1), (1,0), (1,1):
 
 1. ``w(i) = q(2i) + q(2i+1)`` if ``p0 = 0``, else ``q(2i) - q(2i+1)``, for
    ``i`` from 0 to 31. If ``p7 = 1``, ``w(i)`` is negated where bit
@@ -321,24 +351,39 @@ The decoded code is the first strict maximum of ``|T(a)|`` over the four
 hypotheses in order and ``a`` from 0 to 31. Then ``p6`` to ``p2`` are bits
 0 to 4 of ``a``, and ``p1 = 1`` where ``T(a)`` is negative.
 
-The decoder must finish within 480 cycles of its start, which leaves margin
-within the 120 lags (600 cycles at full rate) before its candidate closes.
+The two soft banks are loaded by the fine pass, feed the hypotheses with
+``p7 = 0`` to the transform, and are then reloaded by the turn pass for the
+two with ``p7 = 1``. The largest ``|T(a)|`` found so far is kept across the
+turn pass, so the result is the one defined above. A restart or a reset
+drops the work at any point, the turn pass included, and the reads still in
+flight are dropped on return as in the other passes.
+
+The decoder must finish within 480 cycles of its start, turn pass included,
+which leaves margin within the 120 lags (600 cycles at full rate) before its
+candidate closes. The seed is then ready when the candidate closes, eight
+lags before its symbol leaves.
 
 Configuration
 -------------
 
-A configuration packet carries the code index ``n`` and the 20-bit threshold
-(format in the interface description). It applies to the frames that start
-after it in the stream. The generator fills the shadow table and the new
-values are swapped in when the first lag after the packet is evaluated, which
-is 5,994 symbols after the packet, or 29,970 cycles at full rate. The
-generator needs at most 7,000 cycles. A packet that completes while another is
-waiting for its swap is accepted and discarded, and the next report flags it.
-Packets must therefore be at least 5,994 symbols apart. The input never
-stalls on a packet.
+A configuration packet carries the code index ``n``, the 20-bit threshold and
+the bit ``pls_unturned`` (format in the interface description). It applies to
+the frames that start after it in the stream. The generator fills the shadow
+table and the new values are swapped in when the first lag after the packet is
+evaluated, which is 5,994 symbols after the packet, or 29,970 cycles at full
+rate. The generator needs at most 7,000 cycles. A packet that completes while
+another is waiting for its swap is accepted and discarded, and the next report
+flags it. Packets must therefore be at least 5,994 symbols apart. The input
+never stalls on a packet.
 
-After a reset of ``clk_sym`` the code index is 0 and the threshold is 4,000
-(see `Bins and metric`_).
+``pls_unturned`` is held in the shadow with the packet and swapped in
+together with the threshold, under the same rules for discarded packets.
+Its value 0 selects the turned PLS of codes 128 to 255, and 1 the reading
+of release 1.2. Like the threshold, the bit travels with each lag
+(see `Latency`_), and a candidate keeps the bit of its own lag.
+
+After a reset of ``clk_sym`` the code index is 0, the threshold is 4,000
+(see `Bins and metric`_) and ``pls_unturned`` is 0.
 
 Pipeline
 --------
@@ -470,13 +515,13 @@ Here ``W^9 = -W^1``, so exponent 9 is exponent 1 with all four products
 negated, and ``Y W^6 = (-j Y) W^2`` exactly, because the turn by ``-j``
 comes before the rounding. Every value stays bit for bit as above.
 
-The pilot table of P1 to P3 must change with their windows. At two cycles
-per transform, blocks 1 to 3 of a new table go active with the 5,993rd
-symbol after the packet and block 4 and the threshold with the 5,994th, so
-the first lag after the packet uses the new table in all four pilot windows
-and the lag before it uses the old one. A packet counts as waiting until its
-last swap, so a second packet that completes before the 5,994th symbol is
-discarded and never mixes with the first.
+The pilot table of P1 to P3 must change with their windows. At two cycles per
+transform, blocks 1 to 3 of a new table go active with the 5,993rd symbol
+after the packet and block 4, the threshold and ``pls_unturned`` with the
+5,994th, so the first lag after the packet uses the new table in all four
+pilot windows and the lag before it uses the old one. A packet counts as
+waiting until its last swap, so a second packet that completes before the
+5,994th symbol is discarded and never mixes with the first.
 
 The bin maximum compares the 16 sums in bin order, whichever bank holds them,
 so a tie still goes to the lowest bin.
@@ -491,13 +536,13 @@ leaves when symbol ``L + 6121`` is accepted. A candidate closes after lag
 (13 at two cycles per transform), which is eight lags before its symbol
 leaves.
 
-A lag's own fields travel with it through the pipeline: its number ``L``,
-the threshold in force and whether it is judged at all are taken at cycle 2
-of its lag and reach the peak search with its metric. So the peak search
-never reads a count or a register that a later symbol has already changed,
-and input gaps cannot change which lags are judged or against which
-threshold. A new threshold applies from the first lag after its packet,
-whose P4 window the 5,994th symbol after the packet completes.
+A lag's own fields travel with it through the pipeline: its number ``L``, the
+threshold and ``pls_unturned`` in force and whether it is judged at all are
+taken at cycle 2 of its lag and reach the peak search with its metric. So the
+peak search never reads a count or a register that a later symbol has already
+changed, and input gaps cannot change which lags are judged or against which
+threshold. A new threshold applies from the first lag after its packet, whose
+P4 window the 5,994th symbol after the packet completes.
 
 After a reset of ``clk_sym`` the line refills. The first lag judged is lag
 0, whose P4 window the 5,994th symbol completes, and ``out_valid`` can rise
@@ -532,9 +577,11 @@ Each segment writes one word every two symbols and reads one word every two
 symbols at its tap. Segment D also reads the output tap and serves the header
 decoder. The line's own accesses take fixed cycles of the lag, and the decoder
 uses the cycles that the line leaves free, so its reads never delay the line.
-The coarse pass reads the SOF words (twice for bin -8) and the fine pass all
-45 or 46 words, 58 to 74 reads in all. A frame that starts on an odd symbol
-spans 46 words, and the unused half words are dropped.
+The coarse pass reads the SOF words (twice for bin -8), the fine pass all
+45 or 46 words and the turn pass the 32 or 33 words that hold symbols 26 to
+89, from the word of symbol ``L + 26`` on, 90 to 107 reads in all. A frame
+that starts on an odd symbol spans 46 words, and the unused half words are
+dropped.
 
 .. table:: Line accesses, counted from the lag's cycle 0
 
@@ -863,8 +910,10 @@ Budgets
                                    transform per cycle, 13 at two)
    Throughput                      5 cycles per lag, or 10 at two cycles per
                                    transform
-   Header decoder                  480 cycles from its start, against 120 lags of
-                                   600 cycles (1,200 at two cycles per transform)
+   Header decoder                  480 cycles from its start, turn pass included
+                                   and at both settings of ``pls_unturned``,
+                                   against 120 lags of 600 cycles (1,200 at two
+                                   cycles per transform)
    ==============================  =================================================
 
 Size
@@ -922,6 +971,11 @@ The correlator and the header decoder account
 for most of the difference, and neither carries function beyond what this
 specification asks.
 
+Both tables were taken before release 1.3. Its PLS turn adds the turn pass
+to ``fsync_hdr``, which reuses the decoder's multipliers, soft banks and
+transform, and one bit to the packet, the shadow and active configuration,
+each lag's fields and the candidate.
+
 Open items
 ----------
 
@@ -946,25 +1000,42 @@ Open items
   3,600 frames, none with the true frequency,
   ``python3 model/check_model.py --figures``). A better estimate needs the
   pilot windows, which the decoder does not read.
-* The DVB-S2X header code rests on no reading of the standard's own text.
-  ``G7 = 0x90AC2DDD``, its bit order and the use of the most significant
-  code bit for it agree with several public implementations of the DVB-S2X
-  modulator, and the frame generator in ``model/`` uses the same rows, so
-  the model's own checks cannot find an error in them. Those
+* The DVB-S2X header code rests on no reading of the standard's own text
+  (ETSI EN 302 307-2, Digital Video Broadcasting (DVB); Second generation
+  framing structure, channel coding and modulation systems for
+  Broadcasting, Interactive Services, News Gathering and other broadband
+  satellite applications; Part 2: DVB-S2 Extensions (DVB-S2X), clause
+  5.5.2). ``G7 = 0x90AC2DDD``, its bit order and the use of the most
+  significant code bit for it agree with several public implementations of
+  the DVB-S2X modulator, and the frame generator in ``model/`` uses the same
+  rows, so the model's own checks cannot find an error in them. Those
   implementations disagree on one point: some turn the 64 PLS symbols of
-  codes 128 to 255 by a further +90 degrees against the SOF, citing
-  ETSI EN 302 307-2, clause 5.5.2, and others do not. If the standard turns
-  them, the decoder as specified decodes every such code wrongly, because
-  it reads the soft values in phase with the SOF.
-  Before tape-out the following must be checked against clause 5.5.2 of
-  both EN 302 307-1 and EN 302 307-2:
+  codes 128 to 255 by a further +90 degrees against the SOF, citing clause
+  5.5.2, and others do not. If the standard turns them, a decoder that reads
+  the soft values in phase with the SOF, as release 1.2 does, decodes every
+  such code wrongly.
+
+  Two public sources now say that the standard turns them. GNU Radio's
+  DVB-S2 physical-layer framer (gr-dtv, block ``dvbs2_physical_cc``) maps
+  the PLS symbols of every code whose top bit is set with the pi/2-BPSK
+  points multiplied by ``j``, and keeps the DVB-S2 mapping for the SOF and
+  for codes 0 to 127. The design notes of a public DVB-S2X receiver, written
+  from version 1.3.1 of the standard, clause 5.5.2, state the same turn. The
+  same framer also agrees with points 1 and 2 below.
+
+  Release 1.3 therefore decodes the turned PLS by default, with the
+  quadrature soft value ``soft'`` for the hypotheses with ``p7 = 1`` (see
+  `Header decoder`_), and the frame generator turns these symbols as well.
+  Because the turn still rests on no reading of the standard's own text,
+  the configuration bit ``pls_unturned = 1`` brings back the reading of
+  release 1.2. The following are still to be checked against clause 5.5.2
+  of both EN 302 307-1 and EN 302 307-2:
 
   1. the 32-bit row for the most significant code bit, and that its bit
      ``31 - i`` is sent in positions ``2i`` and ``2i + 1``,
   2. which code bit selects that row and which one inverts the odd
      positions,
   3. whether the PLS symbols of codes 128 to 255 are turned against the
-     SOF, and by how much. If they are, the decoder must also try the
-     hypotheses with ``p7 = 1`` on soft values taken in quadrature,
-     ``(vQ(k) CI - vI(k) CQ) >>> 10`` or its negation, and the frame
-     generator must turn them as well.
+     SOF, and by how much. A turn by -90 degrees would give ``soft'`` the
+     opposite sign, and the decoder would then read those codes with
+     ``p1`` inverted.

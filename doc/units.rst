@@ -24,13 +24,13 @@ number of its first SOF symbol. All lag and sequence comparisons are modulo
    ``fsync``             reset synchronizers, phase counter, input register, sequence and
                          fill counts, output buffer, tag and seed registers, scan ports
    ``fsync_cfg``         packet parser, PL scrambler stepping, shadow and active pilot tables,
-                         threshold, swap count
+                         threshold and ``pls_unturned``, swap count
    ``fsync_line``        eight SRAMs in four segments, pair packing, window registers
                          (170 symbols), output tap, decoder read port on segment D
    ``fsync_corr``        symbol rotation, pair sums and folding for the five windows
    ``fsync_fft16``       five-way window selection and the 16-point transform
    ``fsync_bins``        squarers, accumulators, bin maximum, peak search
-   ``fsync_hdr``         header decoder (two passes, CORDIC, FHT)
+   ``fsync_hdr``         header decoder (three passes, CORDIC, FHT)
    ``fsync_report``      waiting report, flags, four-phase crossing, report output
    ``fsync_sram``        one SRAM, port 1 tied off, read data register
    ``fsync_clock_gate``  one sdlclkp clock gate
@@ -79,12 +79,16 @@ Configuration
    ``pilot_rotation``  out  288    active table, block ``p`` position ``k`` at bits
                                    ``2 (36 (p-1) + k) + 1`` to ``2 (36 (p-1) + k)``
    ``threshold``       out  20     active threshold
+   ``pls_unturned``    out  1      active reading of the PLS of codes 128 to 255, 1 for
+                                   the unturned reading of release 1.2
    ``packet_dropped``  out  1      one-cycle pulse when a packet is discarded
    ==================  ===  =====  ======================================================
 
-The active table and threshold change only in cycle 1 of the 5,994th symbol
-after a packet, so the correlator's cycle 2 and the bins' threshold sample of
-that lag see the new values and the lag before sees the old ones. At two
+The active table, threshold and ``pls_unturned`` change only in cycle 1 of
+the 5,994th symbol after a packet, so the correlator's cycle 2 and the bins'
+sample of that lag see the new values and the lag before sees the old ones.
+``pls_unturned`` is bit 15 of beat 0. It is held in the shadow with the
+threshold, and the active bit is 0 after a reset. At two
 cycles per transform, blocks 1 to 3 of the table (bits 215 to 0) change one
 symbol earlier, in cycle 1 of the 5,993rd symbol, because the correlator
 takes P1 to P3 of a lag one lag ahead of its P4.
@@ -191,9 +195,10 @@ Bins and peak search
 --------------------
 
 ``fsync_bins`` takes the transform output, ``lag_enable`` and the lag's
-sequence number carried from cycle 2, and samples ``threshold`` in cycle 2
-of each lag. The metric and bin of the lag are registered in cycle 16, or in
-cycle 13 at two cycles per transform, where the squarers and adders take the
+sequence number carried from cycle 2, and samples ``threshold`` and
+``pls_unturned`` in cycle 2 of each lag into the lag's own fields. The
+metric and bin of the lag are registered in cycle 16, or in cycle 13 at two
+cycles per transform, where the squarers and adders take the
 eight bins of one half per cycle. The peak search gives:
 
 .. table:: Candidate signals
@@ -205,6 +210,7 @@ eight bins of one half per cycle. The peak search gives:
    ``cand_lag``        16     the candidate's lag
    ``cand_bin``        4      its bin, 0 to 15 as the transform gives it
    ``cand_metric``     20     its metric
+   ``cand_unturned``   1      the ``pls_unturned`` sampled with its lag
    ``cand_close``      1      the candidate closed (pulse), with the same fields
    ==================  =====  ======================================================
 
@@ -216,11 +222,28 @@ Header decoder
 --------------
 
 ``fsync_hdr`` starts on ``cand_open`` and restarts on the next one, dropping
-its work. It reads the 46 words from ``cand_lag`` on through the line's
-decoder port, and gives ``decoder_busy``, a ``decoder_done`` pulse and the
-seed (``bin`` 5 bits, ``corr_i`` and ``corr_q`` 16 bits, ``pls`` 8 bits),
-which holds until the next start. An assertion checks that it is never busy
-at ``cand_close``.
+its work. At each start it takes ``start_unturned`` (``cand_unturned``) with
+the lag and bin, and holds it until the next start. It reads the 46 words
+from ``cand_lag`` on through the line's decoder port, and gives
+``decoder_busy``, a ``decoder_done`` pulse and the seed (``bin`` 5 bits,
+``corr_i`` and ``corr_q`` 16 bits, ``pls`` 8 bits), which holds until the
+next start.
+
+Once the fine pass has fed the two hypotheses with ``p7 = 0`` to the
+Hadamard transform, the turn pass reads the 32 or 33 words that hold
+symbols 26 to 89 again, from bits 10 to 1 of ``cand_lag + 26``. It derotates
+them at the fine pass's phase and reloads both soft banks, and then the two
+hypotheses with ``p7 = 1`` are fed. With ``start_unturned`` low the shared
+multipliers form ``soft'`` with the operands swapped and the products
+subtracted, as they already do for the imaginary part of ``D``. With it
+high they form ``soft`` as in the fine pass. The turn pass runs at both
+values and never changes ``C`` or the seed, and the best ``|T(a)|`` is kept
+across it. A start or a reset drops the turn pass like the other passes: a
+request that the start finds waiting stays up until granted, and that word
+and any in flight are dropped on return.
+
+An assertion checks that the decoder is never busy at ``cand_close``, and
+another that it is busy for less than 480 cycles after its start.
 
 Report
 ------
