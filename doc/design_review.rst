@@ -167,3 +167,11 @@ the review, and the last four in the builds of the gated netlists after it.
        met1 (1,112 ohms), and the trunk segment missed its 1.3 ns
        budget by 7 and 27 ps.
    ==  ================================================================  ========  ===============================================  ==========================================
+
+Review of the PLS turn
+----------------------
+
+This section holds the cases of the review of the PLS turn of release 1.3
+(specification, Header decoder), in the same form as above: the failing
+case, its severity, the fix or the reason for none, and the test or run
+that covers it.
