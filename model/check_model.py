@@ -18,6 +18,16 @@ CODES = (19, 133, 73, 31, 97, 17, 49, 23)
 # Threshold sent in a packet ahead of each frame, None to keep the reset value
 THRESHOLD = None
 
+# Frames send codes 128 to 255 turned, as DVB-S2X does (False to see the check fail)
+SEND_TURNED = True
+
+# pi/2-BPSK points by (position parity, scrambled bit), in units of 1/sqrt(2). The turned
+# ones are those of GNU Radio's DVB-S2 framer (gr-dtv, dvbs2_physical_cc) for the PLS of
+# codes 128 to 255.
+S2_POINTS = {(0, 0): 1 + 1j, (0, 1): -1 - 1j, (1, 0): -1 + 1j, (1, 1): 1 - 1j}
+TURNED_POINTS = {(0, 0): -1 + 1j, (0, 1): 1 - 1j, (1, 0): -1 - 1j, (1, 1): 1 + 1j}
+HEADER_OFFSETS = ((0.0, 0.0), (0.05, 1.0), (-0.17, -2.2), (0.24, 2.9), (-7.5 / 32, 0.4))
+
 
 def spec_offsets(centre_bin):
     """The offsets of the specification, around one bin centre."""
@@ -41,16 +51,24 @@ def records_of(sym_i, sym_q, words=()):
     return records
 
 
-def run_frame(rng, code, frequency, phase, esn0_db=None, n=0, detector_n=None):
-    frame = frames.make_frame(code, rng, n=n, length=STREAM_LENGTH - START)
+def run_frame(rng, code, frequency, phase, esn0_db=None, n=0, detector_n=None, unturned=0,
+              turned=None):
+    """One frame at START. unturned is bit 15 of a packet ahead of the frame, and turned
+    says how the frame sends codes 128 to 255 (by default as the packet reads them)."""
+    turned = SEND_TURNED and not unturned if turned is None else turned
+    frame = frames.make_frame(code, rng, n=n, length=STREAM_LENGTH - START, turned=turned)
     placement = dict(frame=frame, start=START, frequency=frequency, phase=phase)
     sym_i, sym_q = frames.compose(STREAM_LENGTH, [placement], rng, esn0_db)
     words = []
-    if detector_n is not None or THRESHOLD is not None:
+    if detector_n is not None or THRESHOLD is not None or unturned:
         n_word = detector_n or 0
         threshold = model.RESET_THRESHOLD if THRESHOLD is None else THRESHOLD
-        words = [(n_word >> 16) & 3, n_word & 0xFFFF, threshold >> 16, threshold & 0xFFFF]
-    return model.simulate(records_of(sym_i, sym_q, words))
+        words = [unturned << 15 | (n_word >> 16) & 3, n_word & 0xFFFF, threshold >> 16,
+                 threshold & 0xFFFF]
+    result = model.simulate(records_of(sym_i, sym_q, words))
+    result.header = (sym_i[START:START + model.HEADER_LENGTH],
+                     sym_q[START:START + model.HEADER_LENGTH])
+    return result
 
 
 def phase_error(seed, phase):
@@ -111,16 +129,131 @@ def check_transform(checker, rng):
     checker.report(f"transform against the DFT (largest error {error:.2f})", problems)
 
 
-def check_pls_codes(checker):
+def scrambled_pls(code):
+    """The 64 sent PLS bits, from the specification's rows and the model's constants."""
+    rows = (model.G7, 0x55555555, 0x33333333, 0x0F0F0F0F, 0x00FF00FF, 0x0000FFFF, 0xFFFFFFFF)
+    word = 0
+    for bit, row in zip(range(7, 0, -1), rows):
+        if (code >> bit) & 1:
+            word ^= row
+    bits = []
+    for i in range(32):
+        g = (word >> (31 - i)) & 1
+        bits += [g, g ^ (code & 1)]
+    return [b ^ ((model.PLS_SCRAMBLING >> (63 - m)) & 1) for m, b in enumerate(bits)]
+
+
+def check_header_points(checker):
+    """Every header symbol of every code on its point, at several offsets and phases.
+
+    The carrier is removed again before the comparison, and the 8-bit samples must lie
+    nearest to the point they were made from.
+    """
     problems = []
+    sof = [(model.SOF >> (25 - k)) & 1 for k in range(model.SOF_LENGTH)]
+    k = np.arange(model.HEADER_LENGTH)
     for code in range(256):
-        header = frames.header_symbols(code) * frames.AMPLITUDE
-        i = np.round(header.real).astype(int)
-        q = np.round(header.imag).astype(int)
-        seed = model.header_decoder(i, q, 0)
-        if seed.pls != code:
-            problems.append(f"code {code} decoded as {seed.pls}")
-    checker.report("PLS decode of all 256 codes", problems)
+        points = TURNED_POINTS if code >= 128 else S2_POINTS
+        expected = [S2_POINTS[(m % 2, b)] for m, b in enumerate(sof)]
+        expected += [points[(m % 2, b)] for m, b in enumerate(scrambled_pls(code),
+                                                                start=model.SOF_LENGTH)]
+        expected = np.array(expected) / np.sqrt(2)
+        header = frames.header_symbols(code, turned=SEND_TURNED)
+        for frequency, phase in HEADER_OFFSETS:
+            turn = np.exp(1j * (2 * np.pi * frequency * k + phase))
+            back = frames.carrier(header, frequency, phase) / turn
+            if np.abs(back - expected).max() > 1e-9:
+                problems.append(f"code {code} at {frequency:+.4f}: header off its points")
+                continue
+            sym_i, sym_q = frames.quantize(frames.carrier(header, frequency, phase))
+            samples = (sym_i + 1j * sym_q) / frames.AMPLITUDE / turn
+            candidates = np.array(list(S2_POINTS.values())) / np.sqrt(2)
+            nearest = candidates[np.abs(samples[:, None] - candidates[None, :]).argmin(axis=1)]
+            if not np.allclose(nearest, expected):
+                problems.append(f"code {code} at {frequency:+.4f}: 8-bit samples off their points")
+    checker.report("header points of all 256 codes, turned as GNU Radio sends them",
+                   problems)
+
+
+def pls_peak(i, q, bin_, unturned):
+    """Decoded code and its |T|, by the model's own steps."""
+    u = model.header_removed(i, q)
+    b, c1, c2 = model.coarse_pass(u, bin_)
+    _, soft, quadrature = model.fine_pass(u, 2048 * b + model.residual_frequency(c1, c2))
+    return model.best_hypothesis(soft, None if unturned else quadrature)
+
+
+def check_pls_codes(checker):
+    """Clean headers of all 256 codes at several offsets and phases, read both ways.
+
+    The right reading must give the code. The wrong one must too for codes 0 to 127,
+    whose symbols are the same either way. For codes 128 to 255 it sees only what the
+    phase steps of the derotation leak into the other component. Without noise that
+    leak often still carries the code, so it must give another code or a peak under a
+    tenth of the right one.
+    """
+    problems = []
+    decoded = leaks = 0
+    largest = 0.0
+    for code in range(256):
+        for turned in (True, False):
+            header = frames.header_symbols(code, turned=turned and SEND_TURNED)
+            for frequency, phase in HEADER_OFFSETS:
+                i, q = frames.quantize(frames.carrier(header, frequency, phase))
+                bin_ = int(np.floor(32 * frequency + 0.5)) % 16
+                right, right_peak = pls_peak(i, q, bin_, int(not turned))
+                wrong, wrong_peak = pls_peak(i, q, bin_, int(turned))
+                decoded += 2
+                name = f"code {code} {'turned' if turned else 'unturned'} at {frequency:+.4f}"
+                if right != code:
+                    problems.append(f"{name} decoded as {right}")
+                if code < 128 and wrong != code:
+                    problems.append(f"{name} read the wrong way gives {wrong}")
+                if code >= 128 and wrong == code:
+                    largest = max(largest, wrong_peak / right_peak)
+                    leaks += 1
+                    if 10 * wrong_peak >= right_peak:
+                        problems.append(f"{name} read the wrong way gives it with peak "
+                                        f"{wrong_peak} against {right_peak}")
+    checker.report(f"PLS decode of all 256 codes, turned and unturned, at "
+                   f"{len(HEADER_OFFSETS)} offsets ({decoded} decodes; codes 128 to 255 read "
+                   f"the wrong way: {leaks} of {128 * 2 * len(HEADER_OFFSETS)} still right, "
+                   f"peak at most {largest:.3f} of the right one)", problems)
+
+
+def check_pls_reading(checker, rng):
+    """The packet's pls_unturned through the whole model, on frames sent both ways.
+
+    The frames are at 10 dB Es/N0. A wrong reading of codes 128 to 255 sees what the
+    frequency error leaks into the other component, which can still carry the code, so
+    its tag must equal the decoder's own with the packet's bit, and most of these must
+    miss the code.
+    """
+    problems = []
+    runs = misses = wrong_runs = 0
+    for code in (0, 127, 128, 129, 255):
+        for frequency in (2 / 32, -6 / 32):
+            for unturned, turned in ((0, True), (1, False), (1, True), (0, False)):
+                phase = rng.uniform(-math.pi, math.pi)
+                result = run_frame(rng, code, frequency, phase, 10, unturned=unturned,
+                                   turned=turned and SEND_TURNED)
+                runs += 1
+                right = unturned != turned
+                tags = [(tag.lag, tag.seed.pls) for tag in result.tags]
+                if right or code < 128:
+                    problems += judge(result, code, frequency, phase, 20.0)
+                    continue
+                wrong_runs += 1
+                bin_ = result.tags[0].seed.bin % 16 if result.tags else 0
+                own = pls_peak(*result.header, bin_, unturned)[0]
+                misses += own != code
+                if len(tags) != 1 or tags[0] != (START, own):
+                    problems.append(f"code {code} {'turned' if turned else 'unturned'} with "
+                                    f"pls_unturned {unturned}: tags {tags}, decoder {own}")
+    if 2 * misses <= wrong_runs:
+        problems.append(f"only {misses} of {wrong_runs} wrong readings miss the code")
+    checker.report(f"pls_unturned of a packet against frames sent both ways ({runs} frames, "
+                   f"{misses} of {wrong_runs} wrong readings miss the code)", problems)
 
 
 def check_offsets(checker, rng, esn0_db):
@@ -164,7 +297,9 @@ def self_check(seed):
     checker = Checker()
     check_scrambler(checker)
     check_transform(checker, rng)
+    check_header_points(checker)
     check_pls_codes(checker)
+    check_pls_reading(checker, rng)
     check_offsets(checker, rng, None)
     check_offsets(checker, rng, 10)
     check_wrong_code(checker, rng)
@@ -354,12 +489,14 @@ def figures(seed, lags, trials):
 
 
 def main():
-    global THRESHOLD
+    global THRESHOLD, SEND_TURNED
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sof", type=lambda text: int(text, 0),
                         help="replace the detector's SOF constant (to see the check fail)")
     parser.add_argument("--threshold", type=int,
                         help="set the threshold by a configuration packet ahead of each frame")
+    parser.add_argument("--send-unturned", action="store_true",
+                        help="send codes 128 to 255 unturned (to see the check fail)")
     parser.add_argument("--figures", action="store_true",
                         help="print the detection margins and word extremes instead")
     parser.add_argument("--lags", type=int, default=100000)
@@ -370,6 +507,8 @@ def main():
         model.SOF = args.sof
     if args.threshold is not None:
         THRESHOLD = args.threshold
+    if args.send_unturned:
+        SEND_TURNED = False
     if args.figures:
         figures(args.seed, args.lags, args.trials)
         return 0

@@ -31,6 +31,11 @@ MODCODS = {
     97: ("32APSK 3/4", "32apsk", 144),
     133: ("QPSK 13/45", "qpsk", 360),
 }
+# Codes not listed go out as QPSK normal frames
+OTHER_MODCOD = ("other", "qpsk", 360)
+
+# DVB-S2X turns the PLS symbols of codes 128 to 255 by +90 degrees against the SOF
+TURNED_CODES = 128
 
 
 # Constellations at unit mean power
@@ -104,9 +109,13 @@ def pi2_bpsk(bits):
     return np.array(symbols)
 
 
-def header_symbols(code, sof=SOF_BITS):
+def header_symbols(code, sof=SOF_BITS, turned=True):
+    """SOF and PLS symbols. turned=False sends every code as DVB-S2 does."""
     sof_bits = [(sof >> (25 - k)) & 1 for k in range(26)]
-    return pi2_bpsk(sof_bits + pls_bits(code))
+    symbols = pi2_bpsk(sof_bits + pls_bits(code))
+    if turned and code >= TURNED_CODES:
+        symbols[26:] *= 1j
+    return symbols
 
 
 # Frames
@@ -133,9 +142,9 @@ def frame_length(slots):
     return HEADER_LENGTH + SLOT_LENGTH * slots + PILOT_LENGTH * ((slots - 1) // SLOTS_PER_PILOT)
 
 
-def make_frame(code, rng, n=0, length=None):
+def make_frame(code, rng, n=0, length=None, turned=True):
     """One frame of unit-power symbols, cut to length if given."""
-    _, modulation, slots = MODCODS[code]
+    _, modulation, slots = MODCODS.get(code, OTHER_MODCOD)
     total = frame_length(slots)
 
     pilot = np.zeros(total, dtype=bool)
@@ -150,7 +159,7 @@ def make_frame(code, rng, n=0, length=None):
     symbols[pilot] = (1 + 1j) / np.sqrt(2)
     rotation = pl_scrambler(n, total - HEADER_LENGTH)
     symbols[HEADER_LENGTH:] *= 1j ** rotation
-    symbols[:HEADER_LENGTH] = header_symbols(code)
+    symbols[:HEADER_LENGTH] = header_symbols(code, turned=turned)
 
     if length is not None:
         symbols, header, pilot = symbols[:length], header[:length], pilot[:length]

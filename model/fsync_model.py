@@ -21,6 +21,7 @@ CLOSE_DISTANCE = 120
 # Configuration
 RESET_CODE_INDEX = 0
 RESET_THRESHOLD = 4000
+RESET_UNTURNED = 0
 SCRAMBLER_PERIOD = 262143
 SCRAMBLER_HALF = 131072
 PILOT_BLOCKS = 4
@@ -122,13 +123,13 @@ class ConfigParser:
         return dropped
 
     def word(self, value):
-        """A tagged beat. Returns (n, threshold) when a packet completes."""
+        """A tagged beat. Returns (n, threshold, pls_unturned) when a packet completes."""
         self.words.append(value & 0xFFFF)
         if len(self.words) < 4:
             return None
         w0, w1, w2, w3 = self.words
         self.words = []
-        return ((w0 & 0x3) << 16) | w1, ((w2 & 0xF) << 16) | w3
+        return ((w0 & 0x3) << 16) | w1, ((w2 & 0xF) << 16) | w3, (w0 >> 15) & 1
 
 
 # Window rotations
@@ -303,21 +304,28 @@ class Candidate:
     lag: int
     metric: int
     bin: int
+    unturned: int = RESET_UNTURNED
 
 
-def peak_search(metrics, bins, thresholds):
-    """Closed candidates in order, and the open, replace and close events."""
+def peak_search(metrics, bins, thresholds, unturned=None):
+    """Closed candidates in order, and the open, replace and close events.
+
+    Each candidate takes the pls_unturned bit of its own lag.
+    """
     closed = []
     events = []
     candidate = None
-    for lag, (metric, bin_, threshold) in enumerate(zip(metrics, bins, thresholds)):
-        metric, bin_ = int(metric), int(bin_)
+    if unturned is None:
+        unturned = np.full(len(metrics), RESET_UNTURNED)
+    for lag, (metric, bin_, threshold, bit) in enumerate(zip(metrics, bins, thresholds,
+                                                             unturned)):
+        metric, bin_, bit = int(metric), int(bin_), int(bit)
         if candidate is None:
             if metric >= threshold:
-                candidate = Candidate(lag, metric, bin_)
+                candidate = Candidate(lag, metric, bin_, bit)
                 events.append(("open", lag, metric))
         elif metric > candidate.metric:
-            candidate = Candidate(lag, metric, bin_)
+            candidate = Candidate(lag, metric, bin_, bit)
             events.append(("replace", lag, metric))
         if candidate is not None and lag == candidate.lag + CLOSE_DISTANCE:
             closed.append(candidate)
@@ -402,13 +410,16 @@ def residual_frequency(c1, c2):
 
 
 def fine_pass(u, frequency):
-    """Derotated header, the SOF correlation C and the PLS soft values."""
+    """Derotated header, the SOF correlation C, and the PLS soft values in phase with C
+    and in quadrature to it (Re and Im of v conj C)."""
     v = [derotate(ui, uq, ((frequency * k) % 65536) >> 8) for k, (ui, uq) in enumerate(u)]
     ci = sum(vi for vi, _ in v[:SOF_LENGTH])
     cq = sum(vq for _, vq in v[:SOF_LENGTH])
     soft = [(vi * ci + vq * cq) >> 10 for vi, vq in v[SOF_LENGTH:]]
     check_width("soft", soft, 13)
-    return (ci, cq), soft
+    quadrature = [(vq * ci - vi * cq) >> 10 for vi, vq in v[SOF_LENGTH:]]
+    check_width("soft", quadrature, 13)
+    return (ci, cq), soft, quadrature
 
 
 def seed_correlation(c):
@@ -434,10 +445,18 @@ def fht(w):
     return t
 
 
-def decode_pls(soft):
-    q = descramble(soft)
+def decode_pls(soft, turned=None):
+    """Code of the best hypothesis. Those with p7 = 1 take the turned soft values when
+    given, else the same as p7 = 0."""
+    return best_hypothesis(soft, turned)[0]
+
+
+def best_hypothesis(soft, turned=None):
+    """Decoded code and its |T|."""
+    descrambled = (descramble(soft), descramble(soft if turned is None else turned))
     best, code = -1, 0
     for p7, p0 in HYPOTHESES:
+        q = descrambled[p7]
         w = []
         for i in range(32):
             value = q[2 * i] - q[2 * i + 1] if p0 else q[2 * i] + q[2 * i + 1]
@@ -454,7 +473,7 @@ def decode_pls(soft):
                 code = (p7 << 7) | p0 | (p1 << 1)
                 for bit in range(5):
                     code |= ((a >> bit) & 1) << (6 - bit)
-    return code
+    return code, best
 
 
 @dataclass
@@ -466,13 +485,16 @@ class Seed:
     frequency: int
 
 
-def header_decoder(header_i, header_q, bin_):
+def header_decoder(header_i, header_q, bin_, unturned=RESET_UNTURNED):
+    """Seed of one lag. unturned=1 reads codes 128 to 255 in phase with the SOF, as
+    release 1.2 did for every code."""
     u = header_removed(header_i, header_q)
     b, c1, c2 = coarse_pass(u, bin_)
     frequency = 2048 * b + residual_frequency(c1, c2)
-    c, soft = fine_pass(u, frequency)
+    c, soft, quadrature = fine_pass(u, frequency)
     corr_i, corr_q = seed_correlation(c)
-    return Seed(b, corr_i, corr_q, decode_pls(soft), frequency)
+    pls = decode_pls(soft, None if unturned else quadrature)
+    return Seed(b, corr_i, corr_q, pls, frequency)
 
 
 # Stream
@@ -493,6 +515,7 @@ class Result:
     events: list = field(default_factory=list)
     metrics: list = field(default_factory=list)
     drops: list = field(default_factory=list)
+    unturned: list = field(default_factory=list)
 
     def reset(self):
         for stream in (self.out, self.sof, self.rpt):
@@ -504,10 +527,10 @@ def report_word(dropped, seed, metric):
             | (seed.pls & 0xFF) << 17 | (metric >> 3) & 0x1FFFF)
 
 
-def run_segment(segment, result, number):
+def run_segment(segment, result, number, turn=True):
     sym_i, sym_q, symbol_record = [], [], []
     parser = ConfigParser()
-    packets = [(0, RESET_CODE_INDEX, RESET_THRESHOLD)]
+    packets = [(0, RESET_CODE_INDEX, RESET_THRESHOLD, RESET_UNTURNED)]
     last_swap = None
     drops = []
 
@@ -537,19 +560,25 @@ def run_segment(segment, result, number):
     metrics = np.zeros(lag_count, dtype=np.int64)
     bins = np.zeros(lag_count, dtype=np.int64)
     thresholds = np.zeros(lag_count, dtype=np.int64)
-    for k, (first, n, threshold) in enumerate(packets):
+    unturned = np.zeros(lag_count, dtype=np.int64)
+    for k, (first, n, threshold, bit) in enumerate(packets):
         last = packets[k + 1][0] if k + 1 < len(packets) else lag_count
         first, last = min(first, lag_count), min(last, lag_count)
         if last > first:
             metrics[first:last], bins[first:last] = lag_metrics(sym_i, sym_q, first, last - first, n)
             thresholds[first:last] = threshold
+            unturned[first:last] = bit
 
-    closed, events = peak_search(metrics, bins, thresholds)
+    # Release 1.2 reads every code in phase with the SOF
+    if not turn:
+        unturned[:] = 1
+
+    closed, events = peak_search(metrics, bins, thresholds, unturned)
     tags = {}
     for candidate in closed:
         lag = candidate.lag
         seed = header_decoder(sym_i[lag:lag + HEADER_LENGTH], sym_q[lag:lag + HEADER_LENGTH],
-                              candidate.bin)
+                              candidate.bin, candidate.unturned)
         tags[lag] = Tag(lag, candidate.metric, seed, number)
 
     # Output tap, seeds and reports
@@ -570,22 +599,27 @@ def run_segment(segment, result, number):
     result.events.append(events)
     result.metrics.append((metrics, bins))
     result.drops.append(drops)
+    result.unturned.append(unturned)
 
 
-def simulate(records):
-    """Run a record stream: ("symbol", I, Q), ("config", word) or ("reset",)."""
+def simulate(records, turn=True):
+    """Run a record stream: ("symbol", I, Q), ("config", word) or ("reset",).
+
+    turn=False gives release 1.2, which ignores pls_unturned and reads every code
+    in phase with the SOF.
+    """
     result = Result()
     segment = []
     number = 0
     for index, record in enumerate(records):
         if record[0] == "reset":
-            run_segment(segment, result, number)
+            run_segment(segment, result, number, turn)
             result.reset()
             segment = []
             number += 1
         else:
             segment.append((index, record))
-    run_segment(segment, result, number)
+    run_segment(segment, result, number, turn)
     return result
 
 

@@ -92,12 +92,19 @@ TIE_FIRST = 20
 TIE_SPACING = 140
 
 
-def packet(n, threshold):
-    return [(n >> 16) & 0x3, n & 0xFFFF, (threshold >> 16) & 0xF, threshold & 0xFFFF]
+def packet(n, threshold, unturned=0):
+    return [unturned << 15 | (n >> 16) & 0x3, n & 0xFFFF, (threshold >> 16) & 0xF,
+            threshold & 0xFFFF]
 
 
 class Case:
-    """Input records of one case, and the tags the stream is built to give."""
+    """Input records of one case, and the tags the stream is built to give.
+
+    turned is False for the cases of release 1.2, whose frames send every code in
+    phase with the SOF and whose decoder reads them so.
+    """
+
+    turned = True
 
     def __init__(self, name, seed):
         self.name = name
@@ -106,8 +113,9 @@ class Case:
         self.expected = []
         self.segment = 0
 
-    def frame(self, code, n=0, length=None):
-        return frames.make_frame(code, self.rng, n=n, length=length)
+    def frame(self, code, n=0, length=None, turned=None):
+        turned = self.turned if turned is None else turned
+        return frames.make_frame(code, self.rng, n=n, length=length, turned=turned)
 
     def random_carrier(self, limit=0.2):
         return float(self.rng.uniform(-limit, limit)), float(self.rng.uniform(-np.pi, np.pi))
@@ -291,8 +299,8 @@ def saved_x_seeds(sym_i, sym_q, lag):
         y0 = (c2[1] * c1[0] - c2[0] * c1[1]) >> 8
         x0 = model.wrap16(x0 ^ flip)
         frequency = 2048 * bin_ + ((model.cordic_angle(x0, y0) * model.RESIDUAL_SCALE) >> 16)
-        correlation, soft = model.fine_pass(u, frequency)
-        seeds.append((*model.seed_correlation(correlation), model.decode_pls(soft)))
+        correlation, soft, quadrature = model.fine_pass(u, frequency)
+        seeds.append((*model.seed_correlation(correlation), model.decode_pls(soft, quadrature)))
     return seeds
 
 
@@ -825,6 +833,8 @@ def main():
                         help="search the bin ties of the config case and print them")
     parser.add_argument("--swap-lags", action="store_true",
                         help="print the metrics and thresholds that the config case's swaps rest on")
+    parser.add_argument("--release-1.2", dest="release_12", action="store_true",
+                        help="the cases of release 1.2: no PLS turn in frames or decoder")
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     args = parser.parse_args()
     if args.rounding_table:
@@ -841,6 +851,8 @@ def main():
         lines, problems = swap_lags(case, model.simulate(case.records))
         print("\n".join(lines + [f"FAIL: {problem}" for problem in problems]))
         return 1 if problems else 0
+    if args.release_12:
+        Case.turned = False
     args.out.mkdir(parents=True, exist_ok=True)
 
     failed = False
@@ -849,7 +861,7 @@ def main():
         if args.cases and build.__name__ not in args.cases:
             continue
         case = build()
-        result = model.simulate(case.records)
+        result = model.simulate(case.records, turn=Case.turned)
         counts = write_case(case, result, args.out)
         total += counts[0]
         tags = " ".join(f"{tag.lag}:{tag.seed.pls}/{tag.seed.bin}" for tag in result.tags)
