@@ -91,6 +91,28 @@ TIE_CODES = (19, 31)
 TIE_FIRST = 20
 TIE_SPACING = 140
 
+# PLS turn, in the phase case. Frames of codes on both sides of 128 are written into the
+# payload of the case's own frames, sent turned while pls_unturned is 0 and unturned while
+# it is 1. Packets before TURN_PACKETS set the bit to 1, 0 and 1 again. The first has a
+# frame on the lag before it, whose decoder starts after the swap, and the second one on
+# its first lag. At the third, a weaker turned frame opens a candidate on the old bit and an
+# unturned one 53 lags later replaces it on the new bit. Frames are (start, code, turned,
+# gain, part), and no two share a known symbol but that last pair.
+TURN_PACKETS = ((1275, 1), (7398, 0), (13395, 1))
+TURN_FRAMES = ((234, 0, True), (364, 127, True), (494, 128, True), (624, 129, True),
+               (754, 255, True), (884, 64, True), (1014, 170, True), (1144, 254, True),
+               (1274, 200, True), (1404, 255, False), (1567, 128, False), (1800, 129, False),
+               (1930, 127, False), (2060, 0, False), (2190, 133, False), (2320, 170, False),
+               (2450, 200, False), (2580, 254, False), (2710, 64, False), (7268, 170, False),
+               (7398, 129, True), (7668, 128, True), (7924, 255, True), (8054, 200, True),
+               (13445, 128, False), (13773, 255, False), (13918, 0, False))
+TURN_WEAK = (13392, 170, 0.6)
+# Offset in bins of the frame before the first packet, where the other bit gives code 0.
+# At its random carrier the frequency error leaks enough into the other component that
+# the wrong bit still decodes 200.
+TURN_EDGE_BINS = {1274: -3}
+TURN_SEED = 15
+
 
 def packet(n, threshold, unturned=0):
     return [unturned << 15 | (n >> 16) & 0x3, n & 0xFFFF, (threshold >> 16) & 0xF,
@@ -336,15 +358,34 @@ def offsets():
     return case
 
 
+PHASE_FRAMES = ((1, 133, 6101), (6102, 19, 6105), (12207, 49, 6101), (18308, 97, None))
+
+
 def phase():
     case = Case("phase", 3)
-    layout = ((1, 133, 6101), (6102, 19, 6105), (12207, 49, 6101), (18308, 97, None))
     placements = []
-    for start, code, length in layout:
+    for start, code, length in PHASE_FRAMES:
         frequency, phase_ = case.random_carrier()
         placements.append(place(case.frame(code, length=length), start, frequency, phase_))
-    case.stream(18308 + model.OUTPUT_DELAY + 30, placements, esn0_db=10,
-                expect=[(start, code) for start, code, _ in layout])
+    expect = [(start, code) for start, code, _ in PHASE_FRAMES]
+    words = {}
+
+    # PLS turn frames, from a generator of their own and cut after their fourth pilot block
+    if case.turned:
+        case.rng = np.random.default_rng(TURN_SEED)
+        for start, code, turned in TURN_FRAMES:
+            frame = case.frame(code, length=model.LAG_SPAN, turned=turned)
+            frequency, phase_ = case.random_carrier()
+            frequency = TURN_EDGE_BINS.get(start, 32 * frequency) / 32
+            placements.append(place(frame, start, frequency, phase_, part="known"))
+            expect.append((start, code))
+        start, code, gain = TURN_WEAK
+        placements.append(place(case.frame(code, length=model.LAG_SPAN), start,
+                                *case.random_carrier(), part="add", gain=gain))
+        words = {first: packet(model.RESET_CODE_INDEX, model.RESET_THRESHOLD, bit)
+                 for first, bit in TURN_PACKETS}
+    case.stream(18308 + model.OUTPUT_DELAY + 30, placements, esn0_db=10, words=words,
+                expect=sorted(expect))
     return case
 
 
@@ -762,7 +803,66 @@ def check_case(case, result):
                             f"threshold {model.RESET_THRESHOLD}")
     if case.name == "config":
         problems += swap_lags(case, result)[1]
+    if case.name == "phase" and case.turned:
+        problems += turn_lags(case, result)[1]
     return problems
+
+
+def shared_known(starts):
+    """Pairs of frame starts whose header or first four pilot blocks share a symbol."""
+    offsets = set(range(model.HEADER_LENGTH)) | set(
+        start + k for start in model.WINDOW_STARTS[1:] for k in range(model.PILOT_LENGTH))
+    differences = {a - b for a in offsets for b in offsets if a > b}
+    return [(a, b) for a in starts for b in starts if a < b and b - a in differences]
+
+
+def turn_lags(case, result):
+    """Lines on the PLS turn frames of the phase case, and the problems found.
+
+    Each frame must be read with the bit it was sent for, the frames at the edges must
+    decode to another code with the other bit, and the restart must take the new bit.
+    """
+    sym_i, sym_q = case_symbols(case)
+    unturned = result.unturned[0]
+    seeds = {tag.lag: tag.seed for tag in result.tags}
+    lines, problems = [], []
+    starts = [start for start, _ in [(s, 0) for s, _, _ in PHASE_FRAMES]]
+    starts += [start for start, _, _ in TURN_FRAMES] + [TURN_WEAK[0]]
+    clash = [pair for pair in shared_known(starts) if pair != (TURN_WEAK[0], TURN_FRAMES[-3][0])]
+    if clash:
+        problems.append(f"frames share known symbols: {clash}")
+
+    # Bit of each lag, and the code with the other bit
+    edges = [first - 1 if bit else first for first, bit in TURN_PACKETS[:2]]
+    edges.append(TURN_FRAMES[-3][0])
+    sensitive = 0
+    lines.append("  lag  code  sent      bit  other bit gives")
+    for start, code, turned in TURN_FRAMES:
+        bit = int(unturned[start])
+        seed = seeds.get(start)
+        other = model.header_decoder(sym_i[start:start + model.HEADER_LENGTH],
+                                     sym_q[start:start + model.HEADER_LENGTH],
+                                     seed.bin % 16 if seed else 0, 1 - bit).pls
+        lines.append(f"{start:5d}  {code:4d}  {'turned' if turned else 'unturned':8s}  {bit:3d}"
+                     f"  {other}")
+        if bit != int(not turned):
+            problems.append(f"frame at {start} sent {'turned' if turned else 'unturned'} "
+                            f"is read with pls_unturned {bit}")
+        sensitive += code >= 128 and other != code
+        if start in edges and other == code:
+            problems.append(f"edge frame at {start} decodes to {code} with either bit")
+    for first, bit in TURN_PACKETS:
+        if unturned[first - 1] == bit or unturned[first] != bit:
+            problems.append(f"pls_unturned does not change to {bit} at lag {first}")
+    lines.append(f"{sensitive} of {sum(code >= 128 for _, code, _ in TURN_FRAMES)} frames of "
+                 "codes 128 to 255 decode to another code with the other bit")
+
+    # Restart across the third packet
+    weak, strong = TURN_WEAK[0], TURN_FRAMES[-3][0]
+    events = [event[:2] for event in result.events[0]]
+    if ("open", weak) not in events or ("replace", strong) not in events:
+        problems.append(f"frame at {strong} does not replace a candidate opened at {weak}")
+    return lines, problems
 
 
 # Files
@@ -833,6 +933,8 @@ def main():
                         help="search the bin ties of the config case and print them")
     parser.add_argument("--swap-lags", action="store_true",
                         help="print the metrics and thresholds that the config case's swaps rest on")
+    parser.add_argument("--turn-lags", action="store_true",
+                        help="print the PLS turn frames of the phase case and their bits")
     parser.add_argument("--release-1.2", dest="release_12", action="store_true",
                         help="the cases of release 1.2: no PLS turn in frames or decoder")
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
@@ -849,6 +951,11 @@ def main():
     if args.swap_lags:
         case = config()
         lines, problems = swap_lags(case, model.simulate(case.records))
+        print("\n".join(lines + [f"FAIL: {problem}" for problem in problems]))
+        return 1 if problems else 0
+    if args.turn_lags:
+        case = phase()
+        lines, problems = turn_lags(case, model.simulate(case.records))
         print("\n".join(lines + [f"FAIL: {problem}" for problem in problems]))
         return 1 if problems else 0
     if args.release_12:
