@@ -34,6 +34,17 @@ SEARCH_FRAMES = ((0, 19, 2, 0.7), (120, 31, -3, 0.85), (210, 97, 4, 1.0), (400, 
                  (521, 49, -1, 1.0), (800, 133, 3, 1.0), (827, 73, -5, 1.0), (1100, 97, 1, 1.0),
                  (1131, 17, -2, 1.0))
 SEARCH_TAGS = (210, 400, 521, 827, 1131)
+# Restarts late in the decode. In each pair a weaker frame opens a candidate and a
+# stronger turned one replaces it the given number of lags later, which at two cycles per
+# transform (39 to 57) and at one (80 to 112) falls where the decoder is near its end, in
+# the pass that reads the PLS symbols for p7 = 1. (start, lags, code of the stronger frame)
+# The weaker frames only add their SOF and pilots, and the stronger frames share no known
+# symbol with each other or with the frames above.
+RESTART_PAIRS = ((1261, 39, 128), (1731, 45, 255), (2036, 51, 129), (2336, 57, 200),
+                 (2617, 80, 170), (2825, 88, 133), (3557, 96, 254), (3855, 104, 140),
+                 (4230, 112, 230))
+RESTART_GAIN = 0.6
+RESTART_SEED = 16
 
 # Second trial of the header decoder. The last frame of the offsets case sits at -0.24 on an
 # even lag, where bin 8 of the transform wins, the trial at +8 loses to the one at -8 and the
@@ -50,6 +61,20 @@ SECOND_TRIAL_PACKET = SECOND_TRIAL_START + 6000
 # of the frame at 3,900, so the reset at the segment's end falls while its decoder sums the SOF.
 BUSY_START = 4021
 BUSY_CODE = 73
+
+# Symbol resets late in a decode, in reset_sym. Each segment has a turned frame at 0 that
+# is decoded right after the reset before it, and a turned frame at RESET_TURN_START whose
+# decoder still runs when the reset comes, the given number of lags after its lag was
+# evaluated (the segment ends that many lags less four before it). At two cycles per
+# transform 46 lags fall near the end of the decode, in the pass that reads the PLS symbols
+# for p7 = 1, and so do 88 and 104 at one. (lags, code at 0, code at RESET_TURN_START)
+RESET_TURN_START = 130
+RESET_TURN_SEGMENTS = ((46, 129, 255), (88, 200, 128), (104, 170, 254))
+
+# Frames of reset_rpt that are decoded while the report before them crosses
+REPORT_DECODE_LAGS = 124
+REPORT_DECODE_CODES = (200, 129, 255, 170, 128)
+REPORT_DECODE_SEED = 17
 
 # Threshold case, (frequency, phase in 1/1024 turn, gain in 1/10,000). Clean frames at the
 # half-bin offsets next to +-0.25, where the metric is lowest, at their worst phase, and two
@@ -465,6 +490,15 @@ def reset_sym():
                     expect=[(0, codes[0]), (second_start, codes[1])])
         case.reset()
 
+    # Resets late in a decode
+    for lags, first_code, busy_code in RESET_TURN_SEGMENTS if case.turned else ():
+        placements = [place(case.frame(first_code), 0, *case.random_carrier()),
+                      place(case.frame(busy_code, length=model.LAG_SPAN), RESET_TURN_START,
+                            *case.random_carrier(), part="known")]
+        case.stream(RESET_TURN_START + model.LAG_SPAN + lags - 4, placements, esn0_db=15,
+                    expect=[(0, first_code)])
+        case.reset()
+
     frequency, phase_ = case.random_carrier()
     second = case.random_carrier()
     placements = [place(case.frame(73), 0, frequency, phase_),
@@ -488,7 +522,17 @@ def close_frames(case, spacing, codes):
 def reset_rpt():
     case = Case("reset_rpt", 8)
     placements, expect = close_frames(case, 250, (31, 133, 73, 17, 97))
-    case.stream(1250 + model.OUTPUT_DELAY + 50, placements, esn0_db=15, expect=expect)
+
+    # A turned frame 124 lags after each but the last, so that every report crosses,
+    # and every report reset comes, while the next frame is being decoded
+    if case.turned:
+        case.rng = np.random.default_rng(REPORT_DECODE_SEED)
+        for k, code in enumerate(REPORT_DECODE_CODES):
+            start = 250 * k + REPORT_DECODE_LAGS
+            placements.append(place(case.frame(code, length=model.LAG_SPAN), start,
+                                    *case.random_carrier(), part="known"))
+            expect.append((start, code))
+    case.stream(1250 + model.OUTPUT_DELAY + 50, placements, esn0_db=15, expect=sorted(expect))
     return case
 
 
@@ -526,8 +570,21 @@ def search():
                                 part="all" if start == 0 else "known", gain=gain))
         if start in SEARCH_TAGS:
             expect.append((start, code))
-    case.stream(SEARCH_FRAMES[-1][0] + model.OUTPUT_DELAY + 40, placements, esn0_db=15,
-                expect=expect)
+    last = SEARCH_FRAMES[-1][0]
+
+    # Restarts late in the decode, from a generator of their own
+    if case.turned:
+        case.rng = np.random.default_rng(RESTART_SEED)
+        for start, lags, code in RESTART_PAIRS:
+            for begin, frame_code, part, gain in ((start, 19, "add", RESTART_GAIN),
+                                                  (start + lags, code, "known", 1.0)):
+                bin_ = int(case.rng.integers(-7, 8))
+                frame = case.frame(frame_code, length=model.LAG_SPAN)
+                placements.append(place(frame, begin, bin_ / 32, case.random_carrier()[1],
+                                        part=part, gain=gain))
+            expect.append((start + lags, code))
+            last = start + lags
+    case.stream(last + model.OUTPUT_DELAY + 40, placements, esn0_db=15, expect=expect)
     return case
 
 
@@ -765,8 +822,16 @@ def check_case(case, result):
         if opened[-1:] != [BUSY_START] or BUSY_START in closed:
             problems.append(f"last candidate before the first reset at {opened[-1:]}, "
                             f"not an open one at {BUSY_START}")
+        for segment, (lags, _, _) in enumerate(RESET_TURN_SEGMENTS if case.turned else (),
+                                               start=3):
+            events = [event[:2] for event in result.events[segment]]
+            lag_count = len(result.metrics[segment][0])
+            if events[-1:] != [("open", RESET_TURN_START)] or (
+                    lag_count != RESET_TURN_START + lags - 3):
+                problems.append(f"segment {segment} ends with events {events[-2:]} after "
+                                f"{lag_count} lags")
         markers = [k for k, beat in enumerate(result.out) if beat[0] == "reset"]
-        for marker in markers[1:]:
+        for marker in markers[1:3]:
             if not result.out[marker - 1][1]:
                 problems.append(f"segment ending at out record {marker} does not end on a tag")
     if case.name == "startup":
@@ -790,6 +855,11 @@ def check_case(case, result):
                             f"{metrics[210]}) do not increase")
         if not metrics[521] > metrics[400]:
             problems.append(f"metric at 521 ({metrics[521]}) not above 400 ({metrics[400]})")
+        for start, lags, _ in RESTART_PAIRS if case.turned else ():
+            following = [event[:2] for event in result.events[0] if event[1] >= start][:3]
+            if following != [("open", start), ("replace", start + lags),
+                             ("close", start + lags)]:
+                problems.append(f"restart pair at {start}: events {following}")
     if case.name == "rounding":
         for bin_, phase_ in ROUNDING_FRAMES:
             if not twiddle_steps(bin_ / 32, [2 * np.pi * phase_ / ROUNDING_PHASES])[0]:
