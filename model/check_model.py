@@ -416,32 +416,61 @@ def figure_pls(rng, esn0_db, trials):
     """Header decoder alone on the lag of the frame, with the bin that lag gives.
 
     The decode is repeated with the true frequency in place of the refined
-    one, to show how much of the error the frequency estimate causes.
+    one, to show how much of the error the frequency estimate causes. Each
+    trial draws one code and sends it unturned, as release 1.2 expected. The
+    same noise then carries the code with p7 cleared and set, both turned, which
+    are decoded with pls_unturned 0 and, for p7 set, also as release 1.2 did.
     """
     print(f"PLS decode and seed phase at {esn0_db} dB Es/N0, {trials} frames an offset")
-    print("  offset    PLS errors  with true F  bins seen  phase error rms/max")
+    print("  offset    PLS errors  with true F  bins seen  phase error rms/max"
+          "   turned: 0-127  128-255  true F  read as 1.2")
+    totals = np.zeros(6, dtype=np.int64)
     for name, frequency in spec_offsets(3):
-        wrong, wrong_true, bins, errors = 0, 0, set(), []
+        counts = np.zeros(6, dtype=np.int64)
+        bins, errors = set(), []
         for trial in range(trials):
             code = int(rng.integers(0, 256))
             phase = rng.uniform(-math.pi, math.pi)
             frame = frames.make_frame(19, rng, length=model.LAG_SPAN)
-            frame.symbols[:model.HEADER_LENGTH] = frames.header_symbols(code)
             placement = dict(frame=frame, start=0, frequency=frequency, phase=phase)
-            sym_i, sym_q = frames.compose(model.LAG_SPAN, [placement], rng, esn0_db)
+            noise = rng.bit_generator.state
+            headers = {}
+            for sent, turned in ((code, False), (code & 0x7F, True), (code | 0x80, True)):
+                frame.symbols[:model.HEADER_LENGTH] = frames.header_symbols(sent, turned=turned)
+                generator = np.random.default_rng()
+                generator.bit_generator.state = noise
+                sym_i, sym_q = frames.compose(model.LAG_SPAN, [placement], generator, esn0_db)
+                headers[sent, turned] = (sym_i[:model.HEADER_LENGTH],
+                                         sym_q[:model.HEADER_LENGTH])
+            rng.bit_generator.state = generator.bit_generator.state
             _, bin_ = model.lag_metrics(sym_i, sym_q, 0, 1, 0)
-            header_i, header_q = sym_i[:model.HEADER_LENGTH], sym_q[:model.HEADER_LENGTH]
-            seed = model.header_decoder(header_i, header_q, int(bin_[0]))
-            _, soft = model.fine_pass(model.header_removed(header_i, header_q),
-                                      round(frequency * 65536))
-            wrong += seed.pls != code
-            wrong_true += model.decode_pls(soft) != code
+            true_frequency = round(frequency * 65536)
+
+            header = headers[code, False]
+            seed = model.header_decoder(*header, int(bin_[0]), unturned=1)
+            _, soft, _ = model.fine_pass(model.header_removed(*header), true_frequency)
+            counts[0] += seed.pls != code
+            counts[1] += model.decode_pls(soft) != code
             bins.add(seed.bin)
             errors.append(phase_error(seed, phase))
+
+            low, high = headers[code & 0x7F, True], headers[code | 0x80, True]
+            counts[2] += model.header_decoder(*low, int(bin_[0])).pls != code & 0x7F
+            counts[3] += model.header_decoder(*high, int(bin_[0])).pls != code | 0x80
+            _, soft, quadrature = model.fine_pass(model.header_removed(*high), true_frequency)
+            counts[4] += model.decode_pls(soft, quadrature) != code | 0x80
+            counts[5] += (model.header_decoder(*high, int(bin_[0]), unturned=1).pls
+                          != code | 0x80)
+        totals += counts
         errors = np.array(errors)
-        print(f"  {name:8s}  {wrong:5d}       {wrong_true:5d}        "
+        print(f"  {name:8s}  {counts[0]:5d}       {counts[1]:5d}        "
               f"{' '.join(f'{b:+d}' for b in sorted(bins)):9s}"
-              f"  {np.sqrt(np.mean(errors ** 2)):5.1f} {np.abs(errors).max():6.1f}")
+              f"  {np.sqrt(np.mean(errors ** 2)):5.1f} {np.abs(errors).max():6.1f}"
+              f"            {counts[2]:5d}  {counts[3]:7d}  {counts[4]:6d}  {counts[5]:11d}")
+    frames_sent = trials * len(spec_offsets(3))
+    print(f"  all {frames_sent} frames: unturned {totals[0]} (true F {totals[1]}), turned "
+          f"codes 0-127 {totals[2]}, 128-255 {totals[3]} (true F {totals[4]}), 128-255 read "
+          f"as release 1.2 {totals[5]}")
 
 
 def figure_extremes(rng):
