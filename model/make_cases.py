@@ -66,10 +66,11 @@ BUSY_CODE = 73
 # is decoded right after the reset before it, and a turned frame at RESET_TURN_START whose
 # decoder still runs when the reset comes, the given number of lags after its lag was
 # evaluated (the segment ends that many lags less four before it). At two cycles per
-# transform 46 lags fall near the end of the decode, in the pass that reads the PLS symbols
-# for p7 = 1, and so do 88 and 104 at one. (lags, code at 0, code at RESET_TURN_START)
+# transform 42 and 50 lags fall near the end of the decode, in the pass that reads the PLS
+# symbols for p7 = 1, and so do 86 and 98 at one. (lags, code at 0, code at
+# RESET_TURN_START)
 RESET_TURN_START = 130
-RESET_TURN_SEGMENTS = ((46, 129, 255), (88, 200, 128), (104, 170, 254))
+RESET_TURN_SEGMENTS = ((42, 129, 255), (50, 200, 128), (86, 170, 254), (98, 133, 129))
 
 # Frames of reset_rpt that are decoded while the report before them crosses
 REPORT_DECODE_LAGS = 124
