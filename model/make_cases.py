@@ -36,13 +36,14 @@ SEARCH_FRAMES = ((0, 19, 2, 0.7), (120, 31, -3, 0.85), (210, 97, 4, 1.0), (400, 
 SEARCH_TAGS = (210, 400, 521, 827, 1131)
 # Restarts late in the decode. In each pair a weaker frame opens a candidate and a
 # stronger turned one replaces it the given number of lags later, which at two cycles per
-# transform (39 to 57) and at one (80 to 112) falls where the decoder is near its end, in
-# the pass that reads the PLS symbols for p7 = 1. (start, lags, code of the stronger frame)
-# The weaker frames only add their SOF and pilots, and the stronger frames share no known
-# symbol with each other or with the frames above.
-RESTART_PAIRS = ((1261, 39, 128), (1731, 45, 255), (2036, 51, 129), (2336, 57, 200),
-                 (2617, 80, 170), (2825, 88, 133), (3557, 96, 254), (3855, 104, 140),
-                 (4230, 112, 230))
+# transform (41 to 49) and at one (82 to 98) falls 390 to 475 cycles into the decode,
+# where a decode of at most 478 cycles runs the pass that reads the PLS symbols for p7 = 1.
+# (start, lags, code of the stronger frame) The weaker frames only add their SOF and
+# pilots, and the stronger frames share no known symbol with each other or with the frames
+# above.
+RESTART_PAIRS = ((1261, 41, 128), (1732, 44, 255), (2040, 47, 129), (2344, 49, 200),
+                 (2615, 82, 170), (2825, 86, 133), (3563, 90, 254), (3865, 94, 140),
+                 (4246, 98, 230))
 RESTART_GAIN = 0.6
 RESTART_SEED = 16
 
@@ -66,11 +67,11 @@ BUSY_CODE = 73
 # is decoded right after the reset before it, and a turned frame at RESET_TURN_START whose
 # decoder still runs when the reset comes, the given number of lags after its lag was
 # evaluated (the segment ends that many lags less four before it). At two cycles per
-# transform 42 and 50 lags fall near the end of the decode, in the pass that reads the PLS
-# symbols for p7 = 1, and so do 86 and 98 at one. (lags, code at 0, code at
-# RESET_TURN_START)
+# transform 43 and 48 lags fall 400 to 460 cycles into the decode, in the pass that reads
+# the PLS symbols for p7 = 1 when the decode takes at most 478 cycles, and so do 86 and 94
+# at one. (lags, code at 0, code at RESET_TURN_START)
 RESET_TURN_START = 130
-RESET_TURN_SEGMENTS = ((42, 129, 255), (50, 200, 128), (86, 170, 254), (98, 133, 129))
+RESET_TURN_SEGMENTS = ((43, 129, 255), (48, 200, 128), (86, 170, 254), (94, 133, 129))
 
 # Frames of reset_rpt that are decoded while the report before them crosses
 REPORT_DECODE_LAGS = 124
