@@ -898,15 +898,15 @@ def turn_lags(case, result):
     unturned = result.unturned[0]
     seeds = {tag.lag: tag.seed for tag in result.tags}
     lines, problems = [], []
-    starts = [start for start, _ in [(s, 0) for s, _, _ in PHASE_FRAMES]]
-    starts += [start for start, _, _ in TURN_FRAMES] + [TURN_WEAK[0]]
-    clash = [pair for pair in shared_known(starts) if pair != (TURN_WEAK[0], TURN_FRAMES[-3][0])]
+    weak, strong = TURN_WEAK[0], TURN_FRAMES[-3][0]
+    starts = [start for start, _, _ in PHASE_FRAMES + TURN_FRAMES] + [weak]
+    clash = [pair for pair in shared_known(starts) if pair != (weak, strong)]
     if clash:
         problems.append(f"frames share known symbols: {clash}")
 
     # Bit of each lag, and the code with the other bit
     edges = [first - 1 if bit else first for first, bit in TURN_PACKETS[:2]]
-    edges.append(TURN_FRAMES[-3][0])
+    edges.append(strong)
     sensitive = 0
     lines.append("  lag  code  sent      bit  other bit gives")
     for start, code, turned in TURN_FRAMES:
@@ -930,7 +930,6 @@ def turn_lags(case, result):
                  "codes 128 to 255 decode to another code with the other bit")
 
     # Restart across the third packet
-    weak, strong = TURN_WEAK[0], TURN_FRAMES[-3][0]
     events = [event[:2] for event in result.events[0]]
     if ("open", weak) not in events or ("replace", strong) not in events:
         problems.append(f"frame at {strong} does not replace a candidate opened at {weak}")
