@@ -34,6 +34,18 @@ SEARCH_FRAMES = ((0, 19, 2, 0.7), (120, 31, -3, 0.85), (210, 97, 4, 1.0), (400, 
                  (521, 49, -1, 1.0), (800, 133, 3, 1.0), (827, 73, -5, 1.0), (1100, 97, 1, 1.0),
                  (1131, 17, -2, 1.0))
 SEARCH_TAGS = (210, 400, 521, 827, 1131)
+# Restarts late in the decode. In each pair a weaker frame opens a candidate and a
+# stronger turned one replaces it the given number of lags later, which at two cycles per
+# transform (41 to 49) and at one (82 to 98) falls 390 to 475 cycles into the decode,
+# where a decode of at most 478 cycles runs the pass that reads the PLS symbols for p7 = 1.
+# (start, lags, code of the stronger frame) The weaker frames only add their SOF and
+# pilots, and the stronger frames share no known symbol with each other or with the frames
+# above.
+RESTART_PAIRS = ((1261, 41, 128), (1732, 44, 255), (2040, 47, 129), (2344, 49, 200),
+                 (2615, 82, 170), (2825, 86, 133), (3563, 90, 254), (3865, 94, 140),
+                 (4246, 98, 230))
+RESTART_GAIN = 0.6
+RESTART_SEED = 16
 
 # Second trial of the header decoder. The last frame of the offsets case sits at -0.24 on an
 # even lag, where bin 8 of the transform wins, the trial at +8 loses to the one at -8 and the
@@ -50,6 +62,21 @@ SECOND_TRIAL_PACKET = SECOND_TRIAL_START + 6000
 # of the frame at 3,900, so the reset at the segment's end falls while its decoder sums the SOF.
 BUSY_START = 4021
 BUSY_CODE = 73
+
+# Symbol resets late in a decode, in reset_sym. Each segment has a turned frame at 0 that
+# is decoded right after the reset before it, and a turned frame at RESET_TURN_START whose
+# decoder still runs when the reset comes, the given number of lags after its lag was
+# evaluated (the segment ends that many lags less four before it). At two cycles per
+# transform 43 and 48 lags fall 400 to 460 cycles into the decode, in the pass that reads
+# the PLS symbols for p7 = 1 when the decode takes at most 478 cycles, and so do 86 and 94
+# at one. (lags, code at 0, code at RESET_TURN_START)
+RESET_TURN_START = 130
+RESET_TURN_SEGMENTS = ((43, 129, 255), (48, 200, 128), (86, 170, 254), (94, 133, 129))
+
+# Frames of reset_rpt that are decoded while the report before them crosses
+REPORT_DECODE_LAGS = 124
+REPORT_DECODE_CODES = (200, 129, 255, 170, 128)
+REPORT_DECODE_SEED = 17
 
 # Threshold case, (frequency, phase in 1/1024 turn, gain in 1/10,000). Clean frames at the
 # half-bin offsets next to +-0.25, where the metric is lowest, at their worst phase, and two
@@ -91,13 +118,42 @@ TIE_CODES = (19, 31)
 TIE_FIRST = 20
 TIE_SPACING = 140
 
+# PLS turn, in the phase case. Frames of codes on both sides of 128 are written into the
+# payload of the case's own frames, sent turned while pls_unturned is 0 and unturned while
+# it is 1. Packets before TURN_PACKETS set the bit to 1, 0 and 1 again. The first has a
+# frame on the lag before it, whose decoder starts after the swap, and the second one on
+# its first lag. At the third, a weaker turned frame opens a candidate on the old bit and an
+# unturned one 53 lags later replaces it on the new bit. Frames are (start, code, turned,
+# gain, part), and no two share a known symbol but that last pair.
+TURN_PACKETS = ((1275, 1), (7398, 0), (13395, 1))
+TURN_FRAMES = ((234, 0, True), (364, 127, True), (494, 128, True), (624, 129, True),
+               (754, 255, True), (884, 64, True), (1014, 170, True), (1144, 254, True),
+               (1274, 200, True), (1404, 255, False), (1567, 128, False), (1800, 129, False),
+               (1930, 127, False), (2060, 0, False), (2190, 133, False), (2320, 170, False),
+               (2450, 200, False), (2580, 254, False), (2710, 64, False), (7268, 170, False),
+               (7398, 129, True), (7668, 128, True), (7924, 255, True), (8054, 200, True),
+               (13445, 128, False), (13773, 255, False), (13918, 0, False))
+TURN_WEAK = (13392, 170, 0.6)
+# Offset in bins of the frame before the first packet, where the other bit gives code 0.
+# At its random carrier the frequency error leaks enough into the other component that
+# the wrong bit still decodes 200.
+TURN_EDGE_BINS = {1274: -3}
+TURN_SEED = 15
 
-def packet(n, threshold):
-    return [(n >> 16) & 0x3, n & 0xFFFF, (threshold >> 16) & 0xF, threshold & 0xFFFF]
+
+def packet(n, threshold, unturned=0):
+    return [unturned << 15 | (n >> 16) & 0x3, n & 0xFFFF, (threshold >> 16) & 0xF,
+            threshold & 0xFFFF]
 
 
 class Case:
-    """Input records of one case, and the tags the stream is built to give."""
+    """Input records of one case, and the tags the stream is built to give.
+
+    turned is False for the cases of release 1.2, whose frames send every code in
+    phase with the SOF and whose decoder reads them so.
+    """
+
+    turned = True
 
     def __init__(self, name, seed):
         self.name = name
@@ -106,8 +162,9 @@ class Case:
         self.expected = []
         self.segment = 0
 
-    def frame(self, code, n=0, length=None):
-        return frames.make_frame(code, self.rng, n=n, length=length)
+    def frame(self, code, n=0, length=None, turned=None):
+        turned = self.turned if turned is None else turned
+        return frames.make_frame(code, self.rng, n=n, length=length, turned=turned)
 
     def random_carrier(self, limit=0.2):
         return float(self.rng.uniform(-limit, limit)), float(self.rng.uniform(-np.pi, np.pi))
@@ -291,8 +348,8 @@ def saved_x_seeds(sym_i, sym_q, lag):
         y0 = (c2[1] * c1[0] - c2[0] * c1[1]) >> 8
         x0 = model.wrap16(x0 ^ flip)
         frequency = 2048 * bin_ + ((model.cordic_angle(x0, y0) * model.RESIDUAL_SCALE) >> 16)
-        correlation, soft = model.fine_pass(u, frequency)
-        seeds.append((*model.seed_correlation(correlation), model.decode_pls(soft)))
+        correlation, soft, quadrature = model.fine_pass(u, frequency)
+        seeds.append((*model.seed_correlation(correlation), model.decode_pls(soft, quadrature)))
     return seeds
 
 
@@ -328,15 +385,34 @@ def offsets():
     return case
 
 
+PHASE_FRAMES = ((1, 133, 6101), (6102, 19, 6105), (12207, 49, 6101), (18308, 97, None))
+
+
 def phase():
     case = Case("phase", 3)
-    layout = ((1, 133, 6101), (6102, 19, 6105), (12207, 49, 6101), (18308, 97, None))
     placements = []
-    for start, code, length in layout:
+    for start, code, length in PHASE_FRAMES:
         frequency, phase_ = case.random_carrier()
         placements.append(place(case.frame(code, length=length), start, frequency, phase_))
-    case.stream(18308 + model.OUTPUT_DELAY + 30, placements, esn0_db=10,
-                expect=[(start, code) for start, code, _ in layout])
+    expect = [(start, code) for start, code, _ in PHASE_FRAMES]
+    words = {}
+
+    # PLS turn frames, from a generator of their own and cut after their fourth pilot block
+    if case.turned:
+        case.rng = np.random.default_rng(TURN_SEED)
+        for start, code, turned in TURN_FRAMES:
+            frame = case.frame(code, length=model.LAG_SPAN, turned=turned)
+            frequency, phase_ = case.random_carrier()
+            frequency = TURN_EDGE_BINS.get(start, 32 * frequency) / 32
+            placements.append(place(frame, start, frequency, phase_, part="known"))
+            expect.append((start, code))
+        start, code, gain = TURN_WEAK
+        placements.append(place(case.frame(code, length=model.LAG_SPAN), start,
+                                *case.random_carrier(), part="add", gain=gain))
+        words = {first: packet(model.RESET_CODE_INDEX, model.RESET_THRESHOLD, bit)
+                 for first, bit in TURN_PACKETS}
+    case.stream(18308 + model.OUTPUT_DELAY + 30, placements, esn0_db=10, words=words,
+                expect=sorted(expect))
     return case
 
 
@@ -416,6 +492,15 @@ def reset_sym():
                     expect=[(0, codes[0]), (second_start, codes[1])])
         case.reset()
 
+    # Resets late in a decode
+    for lags, first_code, busy_code in RESET_TURN_SEGMENTS if case.turned else ():
+        placements = [place(case.frame(first_code), 0, *case.random_carrier()),
+                      place(case.frame(busy_code, length=model.LAG_SPAN), RESET_TURN_START,
+                            *case.random_carrier(), part="known")]
+        case.stream(RESET_TURN_START + model.LAG_SPAN + lags - 4, placements, esn0_db=15,
+                    expect=[(0, first_code)])
+        case.reset()
+
     frequency, phase_ = case.random_carrier()
     second = case.random_carrier()
     placements = [place(case.frame(73), 0, frequency, phase_),
@@ -439,7 +524,17 @@ def close_frames(case, spacing, codes):
 def reset_rpt():
     case = Case("reset_rpt", 8)
     placements, expect = close_frames(case, 250, (31, 133, 73, 17, 97))
-    case.stream(1250 + model.OUTPUT_DELAY + 50, placements, esn0_db=15, expect=expect)
+
+    # A turned frame 124 lags after each but the last, so that every report crosses,
+    # and every report reset comes, while the next frame is being decoded
+    if case.turned:
+        case.rng = np.random.default_rng(REPORT_DECODE_SEED)
+        for k, code in enumerate(REPORT_DECODE_CODES):
+            start = 250 * k + REPORT_DECODE_LAGS
+            placements.append(place(case.frame(code, length=model.LAG_SPAN), start,
+                                    *case.random_carrier(), part="known"))
+            expect.append((start, code))
+    case.stream(1250 + model.OUTPUT_DELAY + 50, placements, esn0_db=15, expect=sorted(expect))
     return case
 
 
@@ -477,8 +572,21 @@ def search():
                                 part="all" if start == 0 else "known", gain=gain))
         if start in SEARCH_TAGS:
             expect.append((start, code))
-    case.stream(SEARCH_FRAMES[-1][0] + model.OUTPUT_DELAY + 40, placements, esn0_db=15,
-                expect=expect)
+    last = SEARCH_FRAMES[-1][0]
+
+    # Restarts late in the decode, from a generator of their own
+    if case.turned:
+        case.rng = np.random.default_rng(RESTART_SEED)
+        for start, lags, code in RESTART_PAIRS:
+            for begin, frame_code, part, gain in ((start, 19, "add", RESTART_GAIN),
+                                                  (start + lags, code, "known", 1.0)):
+                bin_ = int(case.rng.integers(-7, 8))
+                frame = case.frame(frame_code, length=model.LAG_SPAN)
+                placements.append(place(frame, begin, bin_ / 32, case.random_carrier()[1],
+                                        part=part, gain=gain))
+            expect.append((start + lags, code))
+            last = start + lags
+    case.stream(last + model.OUTPUT_DELAY + 40, placements, esn0_db=15, expect=expect)
     return case
 
 
@@ -716,8 +824,16 @@ def check_case(case, result):
         if opened[-1:] != [BUSY_START] or BUSY_START in closed:
             problems.append(f"last candidate before the first reset at {opened[-1:]}, "
                             f"not an open one at {BUSY_START}")
+        for segment, (lags, _, _) in enumerate(RESET_TURN_SEGMENTS if case.turned else (),
+                                               start=3):
+            events = [event[:2] for event in result.events[segment]]
+            lag_count = len(result.metrics[segment][0])
+            if events[-1:] != [("open", RESET_TURN_START)] or (
+                    lag_count != RESET_TURN_START + lags - 3):
+                problems.append(f"segment {segment} ends with events {events[-2:]} after "
+                                f"{lag_count} lags")
         markers = [k for k, beat in enumerate(result.out) if beat[0] == "reset"]
-        for marker in markers[1:]:
+        for marker in markers[1:3]:
             if not result.out[marker - 1][1]:
                 problems.append(f"segment ending at out record {marker} does not end on a tag")
     if case.name == "startup":
@@ -741,6 +857,11 @@ def check_case(case, result):
                             f"{metrics[210]}) do not increase")
         if not metrics[521] > metrics[400]:
             problems.append(f"metric at 521 ({metrics[521]}) not above 400 ({metrics[400]})")
+        for start, lags, _ in RESTART_PAIRS if case.turned else ():
+            following = [event[:2] for event in result.events[0] if event[1] >= start][:3]
+            if following != [("open", start), ("replace", start + lags),
+                             ("close", start + lags)]:
+                problems.append(f"restart pair at {start}: events {following}")
     if case.name == "rounding":
         for bin_, phase_ in ROUNDING_FRAMES:
             if not twiddle_steps(bin_ / 32, [2 * np.pi * phase_ / ROUNDING_PHASES])[0]:
@@ -754,7 +875,65 @@ def check_case(case, result):
                             f"threshold {model.RESET_THRESHOLD}")
     if case.name == "config":
         problems += swap_lags(case, result)[1]
+    if case.name == "phase" and case.turned:
+        problems += turn_lags(case, result)[1]
     return problems
+
+
+def shared_known(starts):
+    """Pairs of frame starts whose header or first four pilot blocks share a symbol."""
+    offsets = set(range(model.HEADER_LENGTH)) | set(
+        start + k for start in model.WINDOW_STARTS[1:] for k in range(model.PILOT_LENGTH))
+    differences = {a - b for a in offsets for b in offsets if a > b}
+    return [(a, b) for a in starts for b in starts if a < b and b - a in differences]
+
+
+def turn_lags(case, result):
+    """Lines on the PLS turn frames of the phase case, and the problems found.
+
+    Each frame must be read with the bit it was sent for, the frames at the edges must
+    decode to another code with the other bit, and the restart must take the new bit.
+    """
+    sym_i, sym_q = case_symbols(case)
+    unturned = result.unturned[0]
+    seeds = {tag.lag: tag.seed for tag in result.tags}
+    lines, problems = [], []
+    weak, strong = TURN_WEAK[0], TURN_FRAMES[-3][0]
+    starts = [start for start, _, _ in PHASE_FRAMES + TURN_FRAMES] + [weak]
+    clash = [pair for pair in shared_known(starts) if pair != (weak, strong)]
+    if clash:
+        problems.append(f"frames share known symbols: {clash}")
+
+    # Bit of each lag, and the code with the other bit
+    edges = [first - 1 if bit else first for first, bit in TURN_PACKETS[:2]]
+    edges.append(strong)
+    sensitive = 0
+    lines.append("  lag  code  sent      bit  other bit gives")
+    for start, code, turned in TURN_FRAMES:
+        bit = int(unturned[start])
+        seed = seeds.get(start)
+        other = model.header_decoder(sym_i[start:start + model.HEADER_LENGTH],
+                                     sym_q[start:start + model.HEADER_LENGTH],
+                                     seed.bin % 16 if seed else 0, 1 - bit).pls
+        lines.append(f"{start:5d}  {code:4d}  {'turned' if turned else 'unturned':8s}  {bit:3d}"
+                     f"  {other}")
+        if bit != int(not turned):
+            problems.append(f"frame at {start} sent {'turned' if turned else 'unturned'} "
+                            f"is read with pls_unturned {bit}")
+        sensitive += code >= 128 and other != code
+        if start in edges and other == code:
+            problems.append(f"edge frame at {start} decodes to {code} with either bit")
+    for first, bit in TURN_PACKETS:
+        if unturned[first - 1] == bit or unturned[first] != bit:
+            problems.append(f"pls_unturned does not change to {bit} at lag {first}")
+    lines.append(f"{sensitive} of {sum(code >= 128 for _, code, _ in TURN_FRAMES)} frames of "
+                 "codes 128 to 255 decode to another code with the other bit")
+
+    # Restart across the third packet
+    events = [event[:2] for event in result.events[0]]
+    if ("open", weak) not in events or ("replace", strong) not in events:
+        problems.append(f"frame at {strong} does not replace a candidate opened at {weak}")
+    return lines, problems
 
 
 # Files
@@ -825,6 +1004,10 @@ def main():
                         help="search the bin ties of the config case and print them")
     parser.add_argument("--swap-lags", action="store_true",
                         help="print the metrics and thresholds that the config case's swaps rest on")
+    parser.add_argument("--turn-lags", action="store_true",
+                        help="print the PLS turn frames of the phase case and their bits")
+    parser.add_argument("--release-1.2", dest="release_12", action="store_true",
+                        help="the cases of release 1.2: no PLS turn in frames or decoder")
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     args = parser.parse_args()
     if args.rounding_table:
@@ -841,6 +1024,13 @@ def main():
         lines, problems = swap_lags(case, model.simulate(case.records))
         print("\n".join(lines + [f"FAIL: {problem}" for problem in problems]))
         return 1 if problems else 0
+    if args.turn_lags:
+        case = phase()
+        lines, problems = turn_lags(case, model.simulate(case.records))
+        print("\n".join(lines + [f"FAIL: {problem}" for problem in problems]))
+        return 1 if problems else 0
+    if args.release_12:
+        Case.turned = False
     args.out.mkdir(parents=True, exist_ok=True)
 
     failed = False
@@ -849,7 +1039,7 @@ def main():
         if args.cases and build.__name__ not in args.cases:
             continue
         case = build()
-        result = model.simulate(case.records)
+        result = model.simulate(case.records, turn=Case.turned)
         counts = write_case(case, result, args.out)
         total += counts[0]
         tags = " ".join(f"{tag.lag}:{tag.seed.pls}/{tag.seed.bin}" for tag in result.tags)
