@@ -411,13 +411,17 @@ def residual_frequency(c1, c2):
 
 def fine_pass(u, frequency):
     """Derotated header, the SOF correlation C, and the PLS soft values in phase with C
-    and in quadrature to it (Re and Im of v conj C)."""
+    and in quadrature to it. The turn pass derotates the PLS symbols a quarter turn further,
+    at t(k) + 64, so its soft values are those of j v(k) against C, that is Im(v conj C) but
+    for the rounding of the derotation."""
     v = [derotate(ui, uq, ((frequency * k) % 65536) >> 8) for k, (ui, uq) in enumerate(u)]
     ci = sum(vi for vi, _ in v[:SOF_LENGTH])
     cq = sum(vq for _, vq in v[:SOF_LENGTH])
     soft = [(vi * ci + vq * cq) >> 10 for vi, vq in v[SOF_LENGTH:]]
     check_width("soft", soft, 13)
-    quadrature = [(vq * ci - vi * cq) >> 10 for vi, vq in v[SOF_LENGTH:]]
+    turned = [derotate(ui, uq, ((((frequency * k) % 65536) >> 8) + 64) % 256)
+              for k, (ui, uq) in enumerate(u) if k >= SOF_LENGTH]
+    quadrature = [(vi * ci + vq * cq) >> 10 for vi, vq in turned]
     check_width("soft", quadrature, 13)
     return (ci, cq), soft, quadrature
 
