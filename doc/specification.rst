@@ -297,19 +297,26 @@ The SOF correlation is ``C = sum of v(k)`` over the SOF (k = 0 to 25). Each
 PLS symbol gives a soft value
 ``soft(k) = (vI(k) CI + vQ(k) CQ) >>> 10`` (13 bits signed).
 
-Turn pass. The symbols 26 to 89 are read again and derotated at the same
-``t(k)`` as in the fine pass. With ``pls_unturned = 0`` each gives the soft
-value in quadrature to ``C``,
-``soft'(k) = (vQ(k) CI - vI(k) CQ) >>> 10`` (13 bits signed), and with
-``pls_unturned = 1`` it gives ``soft(k)`` once more. The turn pass runs at
-both settings, so the decode takes the same time at both. It leaves ``C``,
-and so the seed, unchanged.
+Turn pass. The symbols 26 to 89 are read again. With ``pls_unturned = 0``
+they are derotated a quarter turn further than in the fine pass, at
+``t'(k) = (t(k) + 64) mod 256``, which gives ``v'(k)``, and each gives the
+soft value in quadrature to ``C``,
+``soft'(k) = (v'I(k) CI + v'Q(k) CQ) >>> 10`` (13 bits signed). With
+``pls_unturned = 1`` they are derotated at ``t(k)`` and give ``soft(k)`` once
+more. The turn pass runs at both settings, so the decode takes the same time
+at both. It leaves ``C``, and so the seed, unchanged.
 
-The sign of ``soft'`` follows from the turn. A turned symbol gives
-``v'(k) = j v(k)``, where ``v(k)`` is what the same symbol gives unturned,
-in phase with ``C`` when it is clean. Then ``Re(v' conj C)`` is 0, and
-``Im(v' conj C) = vQ' CI - vI' CQ`` equals ``Re(v conj C)``, so ``soft'``
-carries the bit with the sign that ``soft`` has for an unturned symbol.
+Since ``COS(t + 64) = -SIN(t)`` and ``SIN(t + 64) = COS(t)``, ``v'I(k)``
+equals ``vQ(k)`` and ``v'Q(k)`` is ``-vI(k)`` or ``-vI(k) - 1``, by the
+rounding of the shift. So ``soft'`` is ``Im(v conj C)``, the soft value in
+quadrature, to within the rounding. A turned symbol gives ``j v(k)``, where
+``v(k)`` is what the same symbol gives unturned, and the further quarter turn
+brings it back in phase with ``C``, so ``soft'`` carries the bit with the sign
+that ``soft`` has for an unturned symbol. We take the quarter turn in the
+derotator's quadrant, where the phase register of the pass starts at
+``26 F + 16384``, rather than in the shared multipliers: the multipliers then
+form the same products in every pass, and the change to the routed block is
+much smaller (see the design review).
 
 Seed. ``seed_corr = C (1 - j)``, that is ``seed_corr_i = CI + CQ`` and
 ``seed_corr_q = CQ - CI``. This is the SOF correlation with the true
@@ -358,10 +365,16 @@ turn pass, so the result is the one defined above. A restart or a reset
 drops the work at any point, the turn pass included, and the reads still in
 flight are dropped on return as in the other passes.
 
-The decoder must finish within 480 cycles of its start, turn pass included,
-which leaves margin within the 120 lags (600 cycles at full rate) before its
-candidate closes. The seed is then ready when the candidate closes, eight
-lags before its symbol leaves.
+The decoder must finish within 500 cycles of its start, turn pass included,
+which leaves 100 cycles (20 lags at full rate) within the 120 lags (600
+cycles) before its candidate closes. The seed is then ready when the
+candidate closes, eight lags before its symbol leaves. Release 1.2 finished
+within 480 cycles, and its worst measured decode was 394 cycles at one
+transform per cycle and 379 at two. The turn pass adds 70 to 80 cycles: the
+worst measured decode is now 478 cycles at one transform per cycle and 451 at
+two, on frames at bin 8 (two trials) that start on odd lags. A restart that
+finds a read waiting for its grant can add up to three cycles by reasoning,
+so 480 would leave no margin.
 
 Configuration
 -------------
@@ -910,7 +923,7 @@ Budgets
                                    transform per cycle, 13 at two)
    Throughput                      5 cycles per lag, or 10 at two cycles per
                                    transform
-   Header decoder                  480 cycles from its start, turn pass included
+   Header decoder                  500 cycles from its start, turn pass included
                                    and at both settings of ``pls_unturned``,
                                    against 120 lags of 600 cycles (1,200 at two
                                    cycles per transform)

@@ -232,18 +232,18 @@ next start.
 Once the fine pass has fed the two hypotheses with ``p7 = 0`` to the
 Hadamard transform, the turn pass reads the 32 or 33 words that hold
 symbols 26 to 89 again, from bits 10 to 1 of ``cand_lag + 26``. It derotates
-them at the fine pass's phase and reloads both soft banks, and then the two
-hypotheses with ``p7 = 1`` are fed. With ``start_unturned`` low the shared
-multipliers form ``soft'`` with the operands swapped and the products
-subtracted, as they already do for the imaginary part of ``D``. With it
-high they form ``soft`` as in the fine pass. The turn pass runs at both
+them and reloads both soft banks, and then the two hypotheses with
+``p7 = 1`` are fed. With ``start_unturned`` low its phase starts a quarter
+turn past the fine pass's phase of symbol 26, so the shared multipliers form
+``soft'`` with the products of the fine pass. With it high the pass repeats
+the fine pass's derotation and gives ``soft``. The turn pass runs at both
 values and never changes ``C`` or the seed, and the best ``|T(a)|`` is kept
 across it. A start or a reset drops the turn pass like the other passes: a
 request that the start finds waiting stays up until granted, and that word
 and any in flight are dropped on return.
 
 An assertion checks that the decoder is never busy at ``cand_close``, and
-another that it is busy for less than 480 cycles after its start.
+another that it is busy for less than 500 cycles after its start.
 
 Report
 ------
