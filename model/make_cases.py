@@ -134,6 +134,11 @@ TURN_FRAMES = ((234, 0, True), (364, 127, True), (494, 128, True), (624, 129, Tr
                (7398, 129, True), (7668, 128, True), (7924, 255, True), (8054, 200, True),
                (13445, 128, False), (13773, 255, False), (13918, 0, False))
 TURN_WEAK = (13392, 170, 0.6)
+# Codes 76 and 78 have their largest |T| at index 25 of the first hypothesis, the last
+# output of the p7 = 0 feed that the transform still holds when it stops for the turn pass.
+# They come last, from a generator of their own, so that the frames above keep their carriers.
+HOLD_FRAMES = ((14048, 76), (14178, 78))
+HOLD_SEED = 16
 # Offset in bins of the frame before the first packet, where the other bit gives code 0.
 # At its random carrier the frequency error leaks enough into the other component that
 # the wrong bit still decodes 200.
@@ -409,6 +414,11 @@ def phase():
         start, code, gain = TURN_WEAK
         placements.append(place(case.frame(code, length=model.LAG_SPAN), start,
                                 *case.random_carrier(), part="add", gain=gain))
+        case.rng = np.random.default_rng(HOLD_SEED)
+        for start, code in HOLD_FRAMES:
+            frame = case.frame(code, length=model.LAG_SPAN)
+            placements.append(place(frame, start, *case.random_carrier(), part="known"))
+            expect.append((start, code))
         words = {first: packet(model.RESET_CODE_INDEX, model.RESET_THRESHOLD, bit)
                  for first, bit in TURN_PACKETS}
     case.stream(18308 + model.OUTPUT_DELAY + 30, placements, esn0_db=10, words=words,
