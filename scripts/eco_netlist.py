@@ -319,7 +319,7 @@ def main():
             return memo[net]
         inst = new.insts[driver[0]]
         if is_anchor(inst["master"]):
-            name = kept_anchors.get(driver[0])
+            name = kept_anchors.get(driver[0], enable_kind.get(driver[0]))
             if name is not None:
                 db_net = db.insts[name]["pins"].get(driver[1], "-")
                 if db_net == "-":
@@ -376,6 +376,39 @@ def main():
             changed_anchors[name.split(".")[0]] += 1
             for copy in copies.get(partner, []):
                 reconnect.append((copy, pin, target))
+
+    # Clocks: a register whose clock comes from another gate or port than in the database joins a
+    # leaf of the new one in the edit stage.
+    def new_clock_group(inst):
+        driver = new.drivers.get(inst["pins"].get("CLK", "-"))
+        if driver is None:
+            raise SystemExit(f"eco_netlist: {inst['name']} has no clock in the new netlist")
+        return "port:" + driver[1] if driver[0] == "port" else driver[0]
+
+    def db_clock_group(inst):
+        net = inst["pins"].get("CLK", "-")
+        for _ in range(60):
+            driver = db.drivers.get(net)
+            if driver is None:
+                raise SystemExit(f"eco_netlist: {inst['name']} has no clock in the database")
+            if driver[0] == "port":
+                return "port:" + driver[1]
+            master = db.insts[driver[0]]["master"]
+            if CLOCK_GATES.match(master):
+                return re.sub(r"_copy\d+$", "", driver[0])
+            if not (BUFFERS.match(master) or INVERTERS.match(master)):
+                raise SystemExit(f"eco_netlist: clock of {inst['name']} passes {driver[0]}")
+            net = db.insts[driver[0]]["pins"]["A"]
+        raise SystemExit(f"eco_netlist: no clock root for {inst['name']}")
+
+    reclocked = []
+    for name, partner in list(kept_anchors.items()) + list(enable_kind.items()):
+        if not FLOPS.match(new.insts[name]["master"]):
+            continue
+        group = new_clock_group(new.insts[name])
+        if group != db_clock_group(db.insts[partner]):
+            reclocked.append((partner, group))
+            changed_anchors[name.split(".")[0]] += 1
 
     # Registers with and without an enable pin: the next state is D where DE is 1, else Q.
     tie_cells = []
@@ -456,6 +489,13 @@ def main():
     for name, pin, net in bridges:
         readers.setdefault(net, []).append((name, pin))
     reconnect.extend(bridges)
+    # Database nets that new cells or moved pins take keep their drivers.
+    used = set(memo.values()) | {target for _, _, target in reconnect}
+    for cell in mux_cells:
+        used.update(cell[3:])
+    for net in used:
+        if net in db.drivers:
+            readers.setdefault(net, []).append(("port", "eco"))
     while True:
         more = []
         for name, inst in db.insts.items():
@@ -477,8 +517,34 @@ def main():
             if driver is not None and driver[0] in gone:
                 gone.add(name)
 
-    # Places of new cells: the mean of the database cells they connect to, then of their neighbours
-    db_net_of = {}
+    # Places of new cells: the mean of the cells they connect to, drivers of their inputs and
+    # readers of their outputs, new cells by their own places found so far. A new register goes
+    # beside the registers of the same name (another bit of the same word) where the database
+    # has them, else half way between its connections and the registers of its clock, so that it
+    # is near a leaf of its clock.
+    def where(name):
+        return db.insts[name]["x"], db.insts[name]["y"]
+
+    readers_of_new = collections.defaultdict(list)
+    for partner, pin, target in reconnect:
+        if partner not in gone:
+            readers_of_new[target].append(partner)
+    group_points = collections.defaultdict(list)
+    word_points = collections.defaultdict(list)
+    for name, inst in db.insts.items():
+        if FLOPS.match(inst["master"]) and name not in gone:
+            word_points[re.sub(r"\\\[\d+\\\]", "", register_name(name))].append(where(name))
+    needed_groups = {new_clock_group(new.insts[name]) for name in added_registers}
+    if needed_groups:
+        for name, inst in db.insts.items():
+            if FLOPS.match(inst["master"]) and name not in gone:
+                group = db_clock_group(inst)
+                if group in needed_groups:
+                    group_points[group].append(where(name))
+
+    def mean(points):
+        return sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)
+
     position = {}
     cells = list(new_cells) + added_registers
     for _ in range(8):
@@ -489,15 +555,32 @@ def main():
                 if net == "-" or pin in SKIPPED_PINS:
                     continue
                 target = memo.get(net)
-                if target in db.drivers or target in db.sinks:
-                    for other in [db.drivers.get(target)] + db.sinks.get(target, []):
-                        if other and other[0] != "port" and other[0] not in gone:
-                            points.append((db.insts[other[0]]["x"], db.insts[other[0]]["y"]))
-                for other in [new.drivers.get(net)] + new.sinks.get(net, []):
-                    if other and other[0] in position and other[0] != name:
-                        points.append(position[other[0]])
+                if inst["dirs"][pin] != "OUTPUT":
+                    driver = db.drivers.get(target)
+                    if driver is not None and driver[0] != "port" and driver[0] not in gone:
+                        points.append(where(driver[0]))
+                    elif new.drivers.get(net) and new.drivers[net][0] in position:
+                        points.append(position[new.drivers[net][0]])
+                else:
+                    points.extend(where(reader) for reader in readers_of_new.get(target, []))
+                    for other in new.sinks.get(net, []):
+                        if other[0] in position and other[0] != name:
+                            points.append(position[other[0]])
+                        elif other[0] != "port":
+                            partner = kept_anchors.get(other[0], enable_kind.get(other[0]))
+                            if partner is not None:
+                                points.append(where(partner))
             if points:
-                position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                position[name] = mean(points)
+    for name in added_registers:
+        word = word_points.get(re.sub(r"\\\[\d+\\\]", "", register_name(name)))
+        group = group_points.get(new_clock_group(new.insts[name]))
+        if word:
+            position[name] = mean(word)
+        elif group and name in position:
+            position[name] = mean([position[name], mean(group)])
+        elif group:
+            position[name] = mean(group)
     for name in cells:
         if name not in position:
             raise SystemExit(f"eco_netlist: no place for {name}")
@@ -544,6 +627,8 @@ def main():
     for name, pin, target in reconnect:
         if name not in gone:
             edits.append(f"eco_connect {{{name}}} {pin} {{{target}}}")
+    for name, group in reclocked:
+        edits.append(f"eco_clock_flop {{{name}}} {{{group}}}")
     for name in added_registers:
         edits.append(f"eco_scan_flop {{{name}}}")
 
@@ -560,6 +645,7 @@ def main():
         "removed_registers": sorted(removed_registers),
         "removed_cells": len(gone),
         "reconnected_pins": len([r for r in reconnect if r[0] not in gone]),
+        "reclocked_registers": len(reclocked),
         "changed_anchor_pins_by_unit": dict(changed_anchors),
         "new_nets": len(set(new_nets.values())),
         "vectors": WORDS * 64,

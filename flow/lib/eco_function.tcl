@@ -146,7 +146,7 @@ foreach net [$eco_block getNets] {
   if {$drivers != 1 && [$net getSigType] ne "GROUND" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     set only_diodes 1
     foreach iterm [$net getITerms] {
-      if {![string match *diode* [[$iterm getInst] getMaster] getName]]} {
+      if {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
         set only_diodes 0
       }
     }
@@ -251,14 +251,18 @@ foreach request $eco_clock_requests {
   if {$best eq ""} {
     error "eco: no clock leaf of $group for $name"
   }
-  [$inst findITerm CLK] connect $best
+  set clock [$inst findITerm CLK]
+  if {[$clock getNet] ne "NULL"} {
+    $clock disconnect
+  }
+  $clock connect $best
   puts "eco_patch: $name clocked from [$best getName] of $group, [format %.1f [expr {double($distance) / $eco_unit}]] um away"
 }
 
 # Scan
 # Chains are followed from each scan input through the scan data pins, across the buffers that
-# repair put on the way. A new register goes into the shortest chain of its clock, after that
-# chain's register nearest to it.
+# repair put on the way. A new register goes after its nearest register in a chain of its clock
+# that is shorter than the longest, so the chains stay as balanced as the start's.
 proc scan_next {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -326,29 +330,40 @@ foreach name $eco_scan_requests {
   set inst [eco_inst $name]
   set port [clock_port $inst]
   lassign [inst_center $inst] x y
+
+  # Chains of the register's clock that are shorter than the longest, so that no chain grows
+  # past the longest of the start
+  set longest 0
+  set least ""
+  foreach entry $chains {
+    set length [llength [lindex $entry 1]]
+    set longest [expr {max($longest, $length)}]
+    set least [expr {$least eq "" ? $length : min($least, $length)}]
+  }
   set shortest ""
+  set best 0
+  set distance ""
   set index 0
   foreach entry $chains {
     lassign $entry chain_name chain
-    if {[clock_port [lindex $chain 0 0]] eq $port && ($shortest eq "" || [llength $chain] < [llength [lindex $chains $shortest 1]])} {
-      set shortest $index
+    set length [llength $chain]
+    if {[clock_port [lindex $chain 0 0]] eq $port && ($length < $longest || $least == $longest)} {
+      for {set position 0} {$position < $length} {incr position} {
+        lassign [inst_center [lindex $chain $position 0]] other_x other_y
+        set here [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance eq "" || $here < $distance} {
+          set shortest $index
+          set best $position
+          set distance $here
+        }
+      }
     }
     incr index
   }
   if {$shortest eq ""} {
-    error "eco: no chain of $port for $name"
+    error "eco: no chain of $port shorter than the longest for $name"
   }
   lassign [lindex $chains $shortest] chain_name chain
-  set best 0
-  set distance ""
-  for {set position 0} {$position < [llength $chain]} {incr position} {
-    lassign [inst_center [lindex $chain $position 0]] other_x other_y
-    set here [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$distance eq "" || $here < $distance} {
-      set best $position
-      set distance $here
-    }
-  }
   set previous [lindex $chain $best 0]
   set previous_q [[$previous findITerm Q] getNet]
   set onward [lindex [scan_next $previous_q] 0 0]
