@@ -67,3 +67,26 @@ reason = "the report word is loaded before the request rises and held until the 
 start = "build/fsync_fast/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a functional ECO keeps the block's outline, ports and pins for the top; placement and the clock tree change where the new cells join them, which the goals below bound"
+
+# Size of the ECO, bounded before its first layout from the netlist edits: 329 (fsync) and 338
+# (fsync_fast) cells and registers added and 338 and 333 cells removed by the patch, and up to
+# some 150 repair buffers, hold buffers and diodes on their nets in the closing round. The
+# patch stage locks every cell of the start while it legalises its own, and a trial ECO of one
+# register and two gates on the same database moved none in the closing round either, so a
+# move at all is there only for the closing round's legalisation of repair cells. Each new or
+# reconnected net is routed again, and the router may take a few neighbours with it.
+[[goal]]
+figure = "cells_added"
+max = 500
+
+[[goal]]
+figure = "cells_removed"
+max = 400
+
+[[goal]]
+figure = "cells_moved"
+max = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
