@@ -581,6 +581,10 @@ def main():
             position[name] = mean([position[name], mean(group)])
         elif group:
             position[name] = mean(group)
+        # Then beside the register of the same clock nearest that place, whose leaf is near.
+        if group and name in position:
+            x, y = position[name]
+            position[name] = min(group, key=lambda point: abs(point[0] - x) + abs(point[1] - y))
     for name in cells:
         if name not in position:
             raise SystemExit(f"eco_netlist: no place for {name}")

@@ -87,14 +87,25 @@ $(PLS_LAYOUT)/eco.sha256: $(PLS_ECO_INPUTS) FORCE
 	$(call stamp,$(PLS_ECO_INPUTS),$(call settings,$(ECO_SETTINGS)))
 
 $(PLS_LAYOUT)/eco.odb $(PLS_LAYOUT)/eco.def $(PLS_LAYOUT)/eco.v &: $(PLS_LAYOUT)/eco.sha256
-	$(call pls_stage,eco,flow/lib/eco_close.tcl,$(LATER_CORNERS) ECO_NAME=pls_turn)
+	$(call pls_stage,eco,flow/lib/eco_close.tcl,$(LATER_CORNERS) ECO_NAME=pls_turn ECO_CLOSE_IN=route ECO_CLOSE_OUT=eco)
+
+# A second closing round on the extraction of the first: the first repairs the new logic on the
+# global router's estimate of its new wires, and its last paths come out a few tens of
+# picoseconds short once those wires are routed and extracted.
+PLS_ECO2_INPUTS := $(PLS_LAYOUT)/eco.odb flow/lib/eco_close.tcl $(FLOW_DIR)/timing.tcl $(KIT_TCL) $(KIT_VALUES) $(SDC_FILE)
+
+$(PLS_LAYOUT)/eco2.sha256: $(PLS_ECO2_INPUTS) FORCE
+	$(call stamp,$(PLS_ECO2_INPUTS),$(call settings,$(ECO_SETTINGS)))
+
+$(PLS_LAYOUT)/eco2.odb $(PLS_LAYOUT)/eco2.def $(PLS_LAYOUT)/eco2.v &: $(PLS_LAYOUT)/eco2.sha256
+	$(call pls_stage,eco2,flow/lib/eco_close.tcl,$(LATER_CORNERS) ECO_NAME=pls_turn2 ECO_CLOSE_IN=eco ECO_CLOSE_OUT=eco2)
 
 pls-final: $(PLS_LAYOUT)/final.odb
 
-$(PLS_LAYOUT)/final.odb $(PLS_LAYOUT)/final.def $(PLS_LAYOUT)/final.v &: $(PLS_LAYOUT)/eco.odb $(PLS_LAYOUT)/eco.def $(PLS_LAYOUT)/eco.v
-	cp $(PLS_LAYOUT)/eco.odb $(PLS_LAYOUT)/final.odb
-	cp $(PLS_LAYOUT)/eco.def $(PLS_LAYOUT)/final.def
-	cp $(PLS_LAYOUT)/eco.v $(PLS_LAYOUT)/final.v
+$(PLS_LAYOUT)/final.odb $(PLS_LAYOUT)/final.def $(PLS_LAYOUT)/final.v &: $(PLS_LAYOUT)/eco2.odb $(PLS_LAYOUT)/eco2.def $(PLS_LAYOUT)/eco2.v
+	cp $(PLS_LAYOUT)/eco2.odb $(PLS_LAYOUT)/final.odb
+	cp $(PLS_LAYOUT)/eco2.def $(PLS_LAYOUT)/final.def
+	cp $(PLS_LAYOUT)/eco2.v $(PLS_LAYOUT)/final.v
 
 pls-gds: $(PLS_LAYOUT)/final.gds
 

@@ -1,6 +1,6 @@
 # Closing round of a functional ECO on its routed database: repairs on extracted wires, antennas and fill, as in the frozen flow's own ECO stage, with names of the ECO's own
 
-read_db $::env(RESULTS)/route.odb
+read_db $::env(RESULTS)/$::env(ECO_CLOSE_IN).odb
 source $::env(KIT_TCL)
 set_thread_count $::env(THREADS)
 source $::env(FLOW_DIR)/timing.tcl
@@ -215,9 +215,9 @@ puts "eco: $antennas gate pins over an antenna limit"
 
 check_clock_cells [concat $::env(CTS_TRUNK_CLOCK) $::env(CTS_PORT_CLOCKS)]
 
-write_db $::env(RESULTS)/eco.odb
-write_def $::env(RESULTS)/eco.def
-write_verilog $::env(RESULTS)/eco.v
+write_db $::env(RESULTS)/$::env(ECO_CLOSE_OUT).odb
+write_def $::env(RESULTS)/$::env(ECO_CLOSE_OUT).def
+write_verilog $::env(RESULTS)/$::env(ECO_CLOSE_OUT).v
 
 # Timing on extracted wires
 read_extraction eco
