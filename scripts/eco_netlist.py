@@ -467,18 +467,29 @@ def main():
             if inst["pins"].get(pin, "-") != "-":
                 realize(inst["pins"][pin])
 
-    # Scan inputs through each removed register go on to the register after it.
+    # Scan inputs through each removed register go on to the register after it: the next scan data
+    # pin, reached from the removed register through buffers and inverters, takes the removed
+    # register's own scan data. An odd number of inversions on the way would turn the chain's data.
     bridges = []
     for name in removed_registers:
         inst = db.insts[name]
-        q_net = inst["pins"].get("Q", "-")
         scd_net = inst["pins"].get("SCD", "-")
-        for sink in db.sinks.get(q_net, []):
-            if sink[0] == "port":
-                raise SystemExit(f"eco_netlist: a chain ends on removed register {name}")
-            if sink[0] not in removed_registers and (sink[1] == "SCD" or BUFFERS.match(db.insts[sink[0]]["master"])
-                                                     or INVERTERS.match(db.insts[sink[0]]["master"])):
-                bridges.append((sink[0], sink[1], scd_net))
+        stack = [(inst["pins"].get("Q", "-"), 0)]
+        while stack:
+            net, inversions = stack.pop()
+            for sink in db.sinks.get(net, []):
+                if sink[0] == "port":
+                    if sink[1].startswith("scan_out"):
+                        raise SystemExit(f"eco_netlist: a chain ends on removed register {name}")
+                    continue
+                master = db.insts[sink[0]]["master"]
+                if sink[1] == "SCD":
+                    if inversions % 2:
+                        raise SystemExit(f"eco_netlist: odd inversions after removed register {name}")
+                    bridges.append((sink[0], "SCD", scd_net))
+                elif BUFFERS.match(master) or INVERTERS.match(master):
+                    out = [p for p in db.outputs(db.insts[sink[0]])][0]
+                    stack.append((db.insts[sink[0]]["pins"][out], inversions + bool(INVERTERS.match(master))))
 
     # Cells that lose every reader go, and so do the cells before them that then read for nothing.
     gone = set(removed_registers)

@@ -348,7 +348,7 @@ foreach name $eco_scan_requests {
     lassign $entry chain_name chain
     set length [llength $chain]
     if {[clock_port [lindex $chain 0 0]] eq $port && ($length < $longest || $least == $longest)} {
-      for {set position 0} {$position < $length} {incr position} {
+      for {set position 0} {$position < $length - 1} {incr position} {
         lassign [inst_center [lindex $chain $position 0]] other_x other_y
         set here [expr {abs($other_x - $x) + abs($other_y - $y)}]
         if {$distance eq "" || $here < $distance} {
@@ -365,11 +365,13 @@ foreach name $eco_scan_requests {
   }
   lassign [lindex $chains $shortest] chain_name chain
   set previous [lindex $chain $best 0]
-  set previous_q [[$previous findITerm Q] getNet]
-  set onward [lindex [scan_next $previous_q] 0 0]
+  set following [lindex [scan_next [[$previous findITerm Q] getNet]] 0 1]
 
-  # The register takes the scan data of the one before it and passes it on.
-  [$inst findITerm SCD] connect $previous_q
+  # The register goes in front of the next one's scan data pin: it takes what that pin took, through
+  # the buffers and inverters that repair put on the way and that may serve other loads too, and
+  # passes it on, so every link keeps its inversions.
+  set onward [$following findITerm SCD]
+  [$inst findITerm SCD] connect [$onward getNet]
   [$inst findITerm SCE] connect [[$previous findITerm SCE] getNet]
   $onward disconnect
   $onward connect [[$inst findITerm Q] getNet]
