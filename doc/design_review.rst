@@ -171,7 +171,51 @@ the review, and the last four in the builds of the gated netlists after it.
 Review of the PLS turn
 ----------------------
 
-This section holds the cases of the review of the PLS turn of release 1.3
-(specification, Header decoder), in the same form as above: the failing
-case, its severity, the fix or the reason for none, and the test or run
-that covers it.
+The PLS turn of release 1.3 (specification, Header decoder) was reviewed in
+the same way before its RTL was written, from the requirements, the
+specification of release 1.2.1 and the change. The review counted the
+decoder's cycles against the delay line's own use of segment D in both
+grades, and decoded every code on clean headers at every bin with both
+settings of ``pls_unturned``. The last row came from the first synthesis of
+the change.
+
+.. table:: Findings of the review of the PLS turn
+
+   ==  ================================================================  ========  ===============================================  ==========================================
+   #   Failing case                                                      Severity  Fix                                              Covered by
+   ==  ================================================================  ========  ===============================================  ==========================================
+   1   ``fsync_fast``, a frame at bin 8 (two trials) on an odd lag at    medium    Bound of 500 cycles from the worst decode        RTL assertion ``busy_bound`` in every
+       full rate: release 1.2.1 takes 398 cycles and the turn pass 88              measured on frames at bin 8 moved to odd lags    bench run of both grades; the worst
+       more, so the decoder is still busy at 480. The cases hold no                (478 at one transform per cycle, 451 at two),    decode of 478 cycles came from a probe
+       such frame, so a bound from measured runs could sit too low.                with 100 cycles to the candidate's close         of the cases shifted by one symbol
+   2   A bound above 511 does not fit the 9-bit ``elapsed`` counter:     medium    500 fits 9 bits.                                 RTL assertion ``busy_bound``
+       ``9'd560`` is 48, and the assertion would fire in every decode.
+   3   The turn pass through the fine pass's load path starts the        medium    The turn pass starts its phase at 26 F (90 F     bench run ``phase``: codes 128 to 255 at
+       phase at 0 and the symbol counters at 0. At bin 3 the PLS are               less 64 F) and both symbol counters at 26.       random carriers, bins -8 to 7; the
+       then derotated 157.5 degrees off, and code 128 reads as 130.                                                                 ``search`` run's turned frames
+   4   Stopping the Hadamard transform while the maximum search runs     medium    ``magnitude`` and ``negative`` run on the        bench run ``phase``, codes 76 and 78: a
+       on: T(25) of hypothesis (0,0) is never compared and T(26) is                transform's own gated clock, the best value      search that runs on through the pause
+       taken as index 25, so code 44 reads as 76 and 78 is lost.                   stays across the pass, and the feed resumes      decodes 78 as 198 and fails it; RTL
+                                                                                   at count 66.                                     assertion ``turn_feed``
+   5   The change quoted the turned points as the DVB-S2 mapping, so a   low       The specification gives the points of codes      ``check_model``: every header symbol of
+       generator written from it would turn the SOF as well.                       128 to 255 as those of DVB-S2 times ``j``.       the 256 codes against GNU Radio's points
+   6   At two cycles per transform the pilot blocks 1 to 3 swap one      low       The bit swaps with the threshold and block 4.    bench run ``phase``: a frame on the lag
+       symbol before block 4 and the threshold, so "the same moment"                                                                before the first packet, in both grades
+       let a frame on the lag before the packet take the new bit.
+   7   Decode time, read count, packet and reset tables and the unit     low       Specification, interface description and unit    these documents
+       contracts of release 1.2.1 no longer hold.                                  contracts updated.
+   8   Forming ``soft'`` in the shared multipliers, with the operands    medium    The turn pass starts its phase a quarter turn    the ECO's netlist edits: 322 new cells in
+       swapped and subtracted, changes the next state of all four                  on (``t + 64``), so the derotator's quadrant     ``fsync`` and 330 in ``fsync_fast``; the
+       product registers. On the routed database that replaced their               gives ``soft'`` and the multipliers form the     sign-off goals on the ECO's size
+       whole cones: 1,578 new cells and 2,174 removed in ``fsync``.                same products in every pass.
+   ==  ================================================================  ========  ===============================================  ==========================================
+
+The review found no fault in the decode rule itself: on clean headers every
+code decodes right at every bin, with both settings of ``pls_unturned``, and
+the turned soft value has the sign of the unturned one. The turn pass's
+reads, a configuration swap between a candidate's lag and its decoder start
+or during its decode, a restart on a better lag in each phase of the decode,
+and a reset of either clock during the decode were worked through without a
+fault, and the bench runs ``phase``, ``search``, ``reset_sym`` and
+``reset_rpt`` hold such cases. The change adds 7 registers in ``fsync`` and
+8 in ``fsync_fast``.
