@@ -1010,8 +1010,9 @@ Open items
   32 inputs, so it needs a decision on area before it is built.
 * At 6 dB Es/N0 the PLS code is wrong in about 2% of frames, because the
   residual frequency comes from the two SOF halves alone (model, 71 of
-  3,600 frames, none with the true frequency,
-  ``python3 model/check_model.py --figures``). A better estimate needs the
+  3,600 frames read as release 1.2 did, 68 of codes 0 to 127 and 74 of
+  turned codes 128 to 255 read as release 1.3 does, none with the true
+  frequency, ``python3 model/check_model.py --figures``). A better estimate needs the
   pilot windows, which the decoder does not read.
 * The DVB-S2X header code rests on no reading of the standard's own text
   (ETSI EN 302 307-2, Digital Video Broadcasting (DVB); Second generation
