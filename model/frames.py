@@ -199,8 +199,9 @@ def compose(length, placements, rng, esn0_db=None):
 
     Each placement is a dict with the frame, its start, its frequency and
     phase, an optional gain, and a part: "all" writes the whole frame,
-    "known" writes only its header and pilots over what is there, and "add"
-    adds its SOF and pilots onto the stream.
+    "known" writes only its header and pilots over what is there, "pls"
+    writes only its 64 PLS symbols, and "add" adds its SOF and pilots onto
+    the stream.
     """
     samples = background(length, rng)
     for place in placements:
@@ -212,6 +213,9 @@ def compose(length, placements, rng, esn0_db=None):
             mask = np.ones(len(turned), dtype=bool)
         elif part == "known":
             mask = frame.known
+        elif part == "pls":
+            mask = np.zeros(len(turned), dtype=bool)
+            mask[26:90] = True
         else:
             mask = frame.sof_and_pilots
         positions = place["start"] + np.flatnonzero(mask)

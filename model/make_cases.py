@@ -139,6 +139,12 @@ TURN_WEAK = (13392, 170, 0.6)
 # They come last, from a generator of their own, so that the frames above keep their carriers.
 HOLD_FRAMES = ((14048, 76), (14178, 78))
 HOLD_SEED = 16
+# Frames whose PLS symbols are sent at a fifth of the level of their SOF and pilots, so that
+# detection is sure while the soft values lie near the decisions: a soft bank that loses a bit
+# of its values then decodes some code wrong.
+WEAK_FRAMES = ((14308, 19), (14568, 19), (14698, 49), (14958, 49))
+WEAK_GAIN = 0.1
+WEAK_SEED = 17
 # Offset in bins of the frame before the first packet, where the other bit gives code 0.
 # At its random carrier the frequency error leaks enough into the other component that
 # the wrong bit still decodes 200.
@@ -419,6 +425,15 @@ def phase():
             frame = case.frame(code, length=model.LAG_SPAN)
             placements.append(place(frame, start, *case.random_carrier(), part="known"))
             expect.append((start, code))
+        # The weak frames draw from a generator of their own and leave the noise as it was.
+        noise_rng, case.rng = case.rng, np.random.default_rng(WEAK_SEED)
+        for start, code in WEAK_FRAMES:
+            frame = case.frame(code, length=model.LAG_SPAN)
+            carrier = case.random_carrier()
+            placements.append(place(frame, start, *carrier, part="known"))
+            placements.append(place(frame, start, *carrier, part="pls", gain=WEAK_GAIN))
+            expect.append((start, code))
+        case.rng = noise_rng
         words = {first: packet(model.RESET_CODE_INDEX, model.RESET_THRESHOLD, bit)
                  for first, bit in TURN_PACKETS}
     case.stream(18308 + model.OUTPUT_DELAY + 30, placements, esn0_db=10, words=words,
