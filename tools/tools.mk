@@ -70,19 +70,34 @@ $(KIT_VALUES) $(KIT_DIR)/kit.mk &: $(KIT_DIR)/inputs.sha256
 
 synth: $(SYNTH_NETLIST) $(SYN_DIR)/units.txt
 
+# An ECO's patched copy is built with tools/synth_like.tcl, whose operators follow the choices file
+# SYNTH_LIKE of the frozen design's run, so that its netlist can be proved against the layout's.
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_LIKE ?=
 SYNTH_SETTINGS := $(TOP) $(SYNTH_UNITS) $(RESET_PORTS) $(SYNTH_THREADS)
+SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_UNITS="$(SYNTH_UNITS)" \
+  SYNTH_RESETS="$(RESET_PORTS)" SYNTH_SDC=$(SDC_FILE) SYNTH_THREADS=$(SYNTH_THREADS)
 $(SYN_DIR)/inputs.sha256: $(KIT_VALUES) FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(KIT_VALUES) $(KIT_SRAM_LIB),$(SYNTH_SETTINGS))
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(sort tools/synth.tcl $(SYNTH_SCRIPT)) $(SYNTH_LIKE) $(KIT_VALUES) $(KIT_SRAM_LIB),$(SYNTH_SETTINGS))
 
 $(SYNTH_NETLIST): $(SYN_DIR)/inputs.sha256
 	rm -rf $(SYN_DIR)/out
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYN_DIR)/out SYNTH_RTL="$(RTL_FILES)" SYNTH_UNITS="$(SYNTH_UNITS)" \
-	  SYNTH_RESETS="$(RESET_PORTS)" SYNTH_SDC=$(SDC_FILE) SYNTH_THREADS=$(SYNTH_THREADS) \
-	  $(SYNTHESIS) tools/synth.tcl > $(SYN_DIR)/synth.log 2>&1 || { tail -30 $(SYN_DIR)/synth.log; exit 1; }
+	$(SYNTH_ENV) SYNTH_OUT=$(SYN_DIR)/out SYNTH_LIKE=$(SYNTH_LIKE) \
+	  $(SYNTHESIS) $(SYNTH_SCRIPT) > $(SYN_DIR)/synth.log 2>&1 || { tail -30 $(SYN_DIR)/synth.log; exit 1; }
 	grep -E '^(Warning|ERROR|Note: \[FLOW-04[0-6]\])' $(SYN_DIR)/synth.log || true
 	rm -rf $(SYNTH_STAGES)
 	mv $(SYN_DIR)/out/stages $(SYNTH_STAGES)
 	mv $(SYN_DIR)/out/$(TOP).v $@
+
+# The choices of the synthesized netlist: the same run again with tools/synth_like.tcl, which must
+# give the netlist byte for byte.
+$(SYN_DIR)/choices.txt: $(SYNTH_NETLIST) tools/synth_like.tcl
+	rm -rf $(SYN_DIR)/choices_run
+	$(SYNTH_ENV) SYNTH_OUT=$(SYN_DIR)/choices_run SYNTH_LIKE= \
+	  $(SYNTHESIS) tools/synth_like.tcl > $(SYN_DIR)/choices.log 2>&1 || { tail -30 $(SYN_DIR)/choices.log; exit 1; }
+	cmp $(SYN_DIR)/choices_run/$(TOP).v $(SYNTH_NETLIST)
+	mv $(SYN_DIR)/choices_run/choices.txt $@
+	rm -rf $(SYN_DIR)/choices_run
 
 $(SYN_DIR)/units.txt: $(SYNTH_NETLIST) tools/unit_cells.py
 	$(PYTHON) tools/unit_cells.py --flat $< --hierarchy $(SYN_DIR)/out/$(TOP)_units.v --top $(TOP) \
