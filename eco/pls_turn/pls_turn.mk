@@ -28,9 +28,12 @@ $(PLS_SRC)/applied.sha256: $(PLS_SRC)/inputs.sha256
 	$(PYTHON) scripts/eco_design.py --copy $(PLS_SRC) design.json designs/fsync_fast.json
 	cp $< $@
 
-# Synthesis of the patched copy, with the frozen design's script and settings
-pls-synth: $(PLS_SRC)/applied.sha256
-	$(MAKE) --no-print-directory CONFIG=$(CONFIG) DESIGN_JSON=$(PLS_DESIGN_JSON) SYN_DIR=$(PLS_SYN_DIR) synth
+# Synthesis of the patched copy, with the frozen design's script and settings, and its operators
+# built as the frozen design's synthesis built them, so that the multipliers and adders that the
+# change keeps can be proved against the layout's
+pls-synth: $(PLS_SRC)/applied.sha256 $(SYN_DIR)/choices.txt
+	$(MAKE) --no-print-directory CONFIG=$(CONFIG) DESIGN_JSON=$(PLS_DESIGN_JSON) SYN_DIR=$(PLS_SYN_DIR) \
+	  SYNTH_SCRIPT=tools/synth_like.tcl SYNTH_LIKE=$(SYN_DIR)/choices.txt synth
 
 # Connectivity of the patched netlist and of the routed database, and the edits between them
 $(PLS_LAYOUT)/dump_new.tsv: pls-synth flow/lib/eco_dump.tcl

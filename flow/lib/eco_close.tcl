@@ -39,7 +39,9 @@ set before [net_signatures $block]
 # Repairs
 remove_fillers
 global_route -start_incremental
-repair_design
+# Slews are repaired with 10% to spare, since sign-off's extraction read 0.507 ns on a new net that
+# repair had left just under the 0.5 ns limit.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::kit_setup_margin(detailed_route) -skip_pin_swap -skip_gate_cloning
 kit_repair_hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
 repair_test_controls
