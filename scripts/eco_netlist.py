@@ -25,8 +25,9 @@ TIES = re.compile(r"sky130_fd_sc_hd__conb_\d+$")
 DIODES = re.compile(r"sky130_fd_sc_hd__diode_\d+$")
 SKIPPED_PINS = {"CLK", "SCD", "SCE", "GCLK"}
 
-# Random vectors: WORDS words of 64 bits for each net
+# Random vectors: WORDS words of 64 bits for each net, in BATCHES batches
 WORDS = 512
+BATCHES = 17
 # A signature that is true in fewer vectors than this, or false in fewer, is taken as rare and
 # never matched to another net, since two different rare functions can give the same signature.
 RARE = 64
@@ -142,18 +143,33 @@ def is_anchor(master):
 class Simulation:
     """Values of every net of a netlist on the shared random values of the anchors and inputs."""
 
-    def __init__(self, netlist, liberty, compiled, variables):
+    def __init__(self, netlist, liberty, compiled, variables, batch=0):
         self.netlist = netlist
         self.liberty = liberty
         self.compiled = compiled
         self.variables = variables
+        self.batch = batch
         self.values = {}
 
     def variable(self, key):
         if key not in self.variables:
-            generator = np.random.default_rng(zlib.crc32(key.encode()))
-            self.variables[key] = generator.integers(0, 2 ** 63, WORDS, dtype=np.uint64) * np.uint64(2) \
-                + generator.integers(0, 2, WORDS, dtype=np.uint64)
+            generator = np.random.default_rng(zlib.crc32(f"{key}/{self.batch}".encode()))
+
+            def draw():
+                return generator.integers(0, 2 ** 63, WORDS, dtype=np.uint64) * np.uint64(2) \
+                    + generator.integers(0, 2, WORDS, dtype=np.uint64)
+
+            # Batch 0 draws each bit with probability 1/2. The later batches give each variable a
+            # bias of its own, from 1/16 to 15/16, so that long carries, wide AND terms and
+            # counts near their ends, which even values seldom show, are met.
+            value = draw()
+            if self.batch:
+                depth = int(generator.integers(0, 4))
+                for _ in range(depth):
+                    value = value & draw()
+                if generator.integers(0, 2):
+                    value = ~value
+            self.variables[key] = value
         return self.variables[key]
 
     def anchor_value(self, inst, pin):
@@ -237,6 +253,23 @@ def main():
     variables = {}
     new_sim = Simulation(new, liberty, compiled, variables)
     db_sim = Simulation(db, liberty, compiled, variables)
+
+    # Further batches confirm every match that the first one finds: a reused net, and a pin or an
+    # output that keeps the database's logic. Each batch runs only the cones that a match asks for.
+    confirmations = []
+    for batch in range(1, BATCHES):
+        shared = {}
+        confirmations.append((Simulation(new, liberty, compiled, shared, batch),
+                              Simulation(db, liberty, compiled, shared, batch)))
+    refuted = collections.Counter()
+
+    def confirmed(new_value_of, db_value_of, what):
+        for new_batch, db_batch in confirmations:
+            first, second = new_value_of(new_batch), db_value_of(db_batch)
+            if first is None or second is None or not np.array_equal(first, second):
+                refuted[what] += 1
+                return False
+        return True
 
     def is_buffered(net):
         driver = db.drivers[net]
@@ -331,7 +364,7 @@ def main():
         value = new_sim.of(net)
         if value is not None:
             found = db_by_signature.get(signature(value))
-            if found is not None:
+            if found is not None and confirmed(lambda sim: sim.of(net), lambda sim: sim.of(found), "reused nets"):
                 memo[net] = found
                 return found
         memo[net] = new_net_name(net)
@@ -369,7 +402,8 @@ def main():
             # Clocks have no value in either netlist.
             if new_value is None and db_value is None:
                 continue
-            if new_value is not None and db_value is not None and np.array_equal(new_value, db_value):
+            if new_value is not None and db_value is not None and np.array_equal(new_value, db_value) \
+                    and confirmed(lambda sim: sim.of(net), lambda sim: sim.of(db_net), "kept pins"):
                 continue
             target = realize(net)
             reconnect.append((partner, pin, target))
@@ -429,7 +463,9 @@ def main():
         db_inst = db.insts[partner]
         new_value = next_state(new, new_sim, inst)
         db_value = next_state(db, db_sim, db_inst)
-        if new_value is not None and db_value is not None and np.array_equal(new_value, db_value):
+        if new_value is not None and db_value is not None and np.array_equal(new_value, db_value) \
+                and confirmed(lambda sim: next_state(new, sim, inst), lambda sim: next_state(db, sim, db_inst),
+                              "kept registers"):
             continue
         changed_anchors[name.split(".")[0]] += 1
         if "DE" in db_inst["pins"]:
@@ -452,7 +488,8 @@ def main():
         net = new.ports[port][1]
         new_value = new_sim.of(net)
         db_value = db_sim.of(db_net)
-        if new_value is not None and db_value is not None and np.array_equal(new_value, db_value):
+        if new_value is not None and db_value is not None and np.array_equal(new_value, db_value) \
+                and confirmed(lambda sim: sim.of(net), lambda sim: sim.of(db_net), "outputs"):
             continue
         raise SystemExit(f"eco_netlist: output {port} changes, which this script does not edit")
 
@@ -663,7 +700,8 @@ def main():
         "reclocked_registers": len(reclocked),
         "changed_anchor_pins_by_unit": dict(changed_anchors),
         "new_nets": len(set(new_nets.values())),
-        "vectors": WORDS * 64,
+        "vectors": WORDS * 64 * BATCHES,
+        "matches_refuted_by_biased_batches": dict(refuted),
     }
     with open(args.summary, "w") as file:
         json.dump(summary, file, indent=2)
