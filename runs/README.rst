@@ -23,8 +23,7 @@ signoff/CONFIG.toml --release`` on the same layouts.
    1.1      4b5ceca  72 min        Release 1.1 (``2026-12-21-release-1.1.rst``)
    1.2      5b01f0a  81 min        Release 1.2 (``2026-12-21-release-1.2.rst``)
    1.2.1    40de38b  107 min       Release 1.2.1 (``2026-12-22-release-1.2.1.rst``)
-   1.3      e99bc5e  not reached   PLS turn ECO, third sign-off run
-                                  (``2026-12-22-release-1.3-eco.rst``)
+   1.3      e99bc5e  not reached   ECO third run (``2026-12-22-release-1.3-eco.rst``)
    =======  =======  ============  ===============================================
 
 Release 1.0 holds ``fsync`` alone, two cycles per transform. It passed the
