@@ -54,7 +54,19 @@ one before:
    copied in back from the pin, until it reaches a net whose function the
    database already has. Synthesis draws the cells of a changed unit anew,
    and even of unchanged units, so the comparison goes by function and not
-   by name or structure. Database cells that lose every reader are removed.
+   by name or structure. Simulation only proposes matches: each database net
+   that the edits reuse for a net of the new netlist, and each kept pin of a
+   unit with a change, is then proved equal by the solver Z3, cone against
+   cone, with pairs proved before as shared cut points and, where those
+   fail, the whole cones back to registers, macros and inputs. Each proof
+   has a resource limit (``--prove-rlimit``, about 6 s), not a time, so the
+   edits repeat exactly. A reused net that is refuted or undecided is built
+   from the new netlist's cells instead; a kept pin that is refuted is
+   rebuilt; a kept pin that stays undecided keeps the database's logic, is
+   listed in ``edits.json`` (``kept_pins_undecided``), and is left to the
+   final netlist's equivalence checks. The solver must refute a wrong
+   equality and prove a right one before each run, or the step stops.
+   Database cells that lose every reader are removed.
    A register that moves to another clock gate is marked for a new leaf.
 4. The edit stage (``flow/lib/eco_function.tcl``): the edits on the routed
    database, the new cells legalised with every start cell locked, each new
@@ -68,6 +80,11 @@ one before:
    ``build/pls_turn/CONFIG``, and sign-off with
    ``signoff/CONFIG_pls_turn.toml``.
 
-Any result that the comparison reads from random values is proved afterwards:
-the equivalence of the final netlist with the patched RTL is a sign-off check
-and one of our own.
+Simulation alone let a wrong net through twice: on 32,768 even vectors the
+second sign-off run found ``u_hdr.read_address[8]`` of ``fsync`` and ``[9]`` of
+``fsync_fast`` wrong, and with 16 further batches of biased vectors the third
+run still took a net for ``read_address[9]`` of ``fsync_fast`` that differs
+from the new logic only in rare states of ``lag`` and ``count``. The solver
+refutes that match. The equivalence of the final netlist with the patched RTL
+stays a sign-off check and one of our own, and decides the undecided kept
+pins.

@@ -6,13 +6,21 @@ so that every net of either has a signature of what it computes from them. A reg
 gate, macro pin or output whose input computes the same in both keeps the database's logic. For
 the others the new netlist's logic is copied in, back from the pin, until it reaches a net whose
 function the database already has.
+
+Simulation only proposes. Each net of the database that the edits reuse for a net of the new
+netlist is proved equal to it by the solver Z3, and so is each kept pin of a unit with a change;
+a match that is refuted or undecided is not reused, and a kept pin that is refuted is rebuilt.
+A kept pin that the solver can't decide in its time keeps the database's logic, which every vector
+found equal, and is listed in the summary for the final netlist's equivalence check to decide.
 """
 
 import argparse
 import collections
 import json
 import re
+import subprocess
 import sys
+import threading
 import zlib
 
 import numpy as np
@@ -211,6 +219,292 @@ class Simulation:
         return value
 
 
+class Prover:
+    """Proofs, by Z3, that a net of the new netlist and a net of the database compute the same.
+
+    Each proof takes the two cones back to registers, macro outputs and inputs, or to pairs of
+    nets already proved equal, which both sides then read as one shared variable (cut points), so
+    that proofs stay small where the two netlists share their structure. A refuted, undecided or
+    too large proof is no match."""
+
+    LIMIT = 4000  # cells in either cone of one proof
+
+    def __init__(self, new, db, liberty, candidate, db_candidate, rlimit, debug=None):
+        self.new = new
+        self.db = db
+        self.functions = {}
+        for netlist in (new, db):
+            for inst in netlist.insts.values():
+                master = inst["master"]
+                if master in self.functions or is_anchor(master) or DIODES.match(master):
+                    continue
+                self.functions[master] = {pin: parse_function(text)
+                                          for pin, text in liberty.functions[master].items()}
+        self.candidate = candidate
+        self.db_candidate = db_candidate
+        # Proved pairs, each way. The shared variable of a cut point is named by the new net, so
+        # that every database net proved equal to it (a repair buffer's output, say) reads it too.
+        self.proven_new = {}
+        self.proven_db = {}
+        self.results = {}
+        self.kinds = {}
+        self.counts = collections.Counter()
+        try:
+            self.solver = subprocess.Popen(["z3", "-in", "-smt2"], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
+                                           stderr=subprocess.STDOUT, text=True, bufsize=1)
+        except OSError as error:
+            raise SystemExit(f"eco_netlist: the solver Z3 does not start: {error}")
+        self.debug = debug
+        self.debug_count = 0
+        # A resource limit, not a time, bounds each proof, so that the edits repeat exactly on any
+        # machine and load; the time-out is only a guard against a stuck solver.
+        self.send(f"(set-option :rlimit {rlimit})")
+        self.send("(set-option :timeout 300000)")
+
+    def send(self, text):
+        self.solver.stdin.write(text + "\n")
+        self.solver.stdin.flush()
+
+    def answer(self):
+        line = self.solver.stdout.readline()
+        if not line:
+            raise SystemExit("eco_netlist: the solver Z3 stopped")
+        line = line.strip()
+        if line not in ("sat", "unsat", "unknown"):
+            raise SystemExit(f"eco_netlist: unparsed answer of Z3: {line}")
+        return line
+
+    def solve(self, lines, first, second):
+        """unsat, sat or unknown for first != second."""
+        self.send("(push 1)")
+        for line in lines:
+            self.send(line)
+        self.send(f"(assert (not (= {first} {second})))")
+        self.send("(check-sat)")
+        result = self.answer()
+        self.send("(pop 1)")
+        return result
+
+    def prove(self, net, db_net):
+        """True where the new netlist's net and the database's net are proved equal."""
+        key = (net, db_net)
+        if key in self.results:
+            return self.results[key]
+        if self.proven_new.get(net) == db_net:
+            return True
+        self.results[key] = False  # a cycle through this pair proves nothing
+        proved = self.prove_terms(lambda query: query.term(self.new, net, root=True),
+                                  lambda query: query.term(self.db, db_net, root=True))
+        self.kinds[key] = self.last
+        if proved:
+            self.results[key] = True
+            if self.is_logic(self.new, net) and self.is_logic(self.db, db_net):
+                self.proven_new.setdefault(net, db_net)
+                self.proven_db.setdefault(db_net, net)
+            return True
+        return False
+
+    @staticmethod
+    def is_logic(netlist, net):
+        driver = netlist.drivers.get(net)
+        return driver is not None and driver[0] != "port" and not is_anchor(netlist.insts[driver[0]]["master"])
+
+    def prove_terms(self, first_of, second_of):
+        """True where two terms, built by the given functions of a query, are proved equal.
+
+        A first try cuts at pairs proved before. Cut points forget what their nets compute, so a
+        pair that is equal only through that (a net and the inverse of another, say) is refuted
+        there: a second try takes both cones back to registers, macros and inputs."""
+        for cuts in (True, False):
+            query = _Query(self, cuts)
+            first = first_of(query)
+            second = second_of(query) if first is not None else None
+            if first is None or second is None:
+                result = "large"
+            else:
+                result = self.solve(query.lines, first, second)
+            if self.debug:
+                text = "\n".join(query.lines) + f"\n; {result} {first} vs {second}\n" \
+                    + "".join(f"; {name} {key}\n" for key, name in query.variables.items())
+                if cuts:
+                    first_text = text
+                elif result != "unsat" and self.debug_count < 4:
+                    self.debug_count += 1
+                    with open(f"{self.debug}.{self.debug_count}", "w") as file:
+                        file.write(first_text + "\n;;;; without cuts\n" + text)
+            if result == "unsat":
+                break
+        self.last = {"unsat": "proved", "sat": "refuted", "unknown": "undecided",
+                     "large": "too large or unreadable"}[result]
+        self.counts[self.last] += 1
+        return result == "unsat"
+
+    def self_test(self):
+        """The solver must refute a wrong equality and prove a right one, or no proof counts."""
+        lines = ["(declare-const a Bool)", "(declare-const b Bool)"]
+        if self.solve(lines, "(and a b)", "(or a b)") != "sat" \
+                or self.solve(lines, "(not (and a b))", "(or (not a) (not b))") != "unsat":
+            raise SystemExit("eco_netlist: the solver Z3 fails its self-test")
+
+    def close(self):
+        self.solver.stdin.close()
+        self.solver.wait()
+
+
+class _Query:
+    """SMT-LIB definitions of the two cones of one proof."""
+
+    def __init__(self, prover, cuts=True):
+        self.prover = prover
+        self.cuts = cuts
+        self.lines = []
+        self.variables = {}
+        self.terms = {}
+        self.cells = collections.Counter()
+
+    def variable(self, key):
+        if key not in self.variables:
+            name = f"v{len(self.variables)}"
+            self.variables[key] = name
+            self.lines.append(f"(declare-const {name} Bool)")
+        return self.variables[key]
+
+    def term(self, netlist, net, root=False):
+        side = "new" if netlist is self.prover.new else "db"
+        memo_key = (side, net)
+        if memo_key in self.terms:
+            return self.terms[memo_key]
+        prover = self.prover
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return None
+        name, pin = driver
+        # Cut points: pairs of logic nets already proved. Nets of registers, macros and inputs are
+        # shared variables already. The root of the new side is cut where it is proved already,
+        # so that a database net behind repair buffers meets the same variable.
+        if self.cuts and name != "port" and not is_anchor(netlist.insts[name]["master"]):
+            if side == "new":
+                cut = net in prover.proven_new
+                if not cut and not root:
+                    found = prover.candidate(net)
+                    cut = found is not None and prover.prove(net, found)
+                if cut:
+                    self.terms[memo_key] = self.variable("cut:" + net)
+                    return self.terms[memo_key]
+            elif not root:
+                # The database may build the same logic in another shape (a repair's restructuring,
+                # say): its own nets that match a net of the new netlist are proved and cut too.
+                if net not in prover.proven_db:
+                    found = prover.db_candidate(net)
+                    if found is not None:
+                        prover.prove(found, net)
+                if net in prover.proven_db:
+                    self.terms[memo_key] = self.variable("cut:" + prover.proven_db[net])
+                    return self.terms[memo_key]
+        if name == "port":
+            result = self.variable("port:" + pin)
+        else:
+            inst = netlist.insts[name]
+            master = inst["master"]
+            if FLOPS.match(master):
+                bit = self.variable("reg:" + register_name(name))
+                result = f"(not {bit})" if pin.endswith("_N") else bit
+            elif CLOCK_GATES.match(master):
+                return None
+            elif is_anchor(master):
+                result = self.variable(f"macro:{name}/{pin}")
+            else:
+                self.cells[side] += 1
+                if self.cells[side] > Prover.LIMIT:
+                    return None
+                tree = prover.functions[master][pin]
+                inputs = {}
+                for p in function_pins(tree):
+                    n = inst["pins"].get(p, "-")
+                    sub = self.term(netlist, n) if n != "-" else None
+                    if sub is None:
+                        return None
+                    inputs[p] = sub
+                name_t = f"t{len(self.terms)}"
+                self.lines.append(f"(define-fun {name_t} () Bool {smt_of(tree, inputs)})")
+                result = name_t
+        self.terms[memo_key] = result
+        return result
+
+
+def parse_function(text):
+    """A Liberty function (!, & or *, | or +, parentheses, 0 and 1) as a tree."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!&*|+()^]", text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return ("not", primary())
+        if token == "(":
+            inner = disjunction()
+            if take() != ")":
+                raise SystemExit(f"eco_netlist: unparsed Liberty function {text}")
+            return inner
+        if token in ("0", "1"):
+            return ("const", token == "1")
+        if re.match(r"[A-Za-z_]", token):
+            return ("pin", token)
+        raise SystemExit(f"eco_netlist: unparsed Liberty function {text}")
+
+    def conjunction():
+        terms = [primary()]
+        while peek() in ("&", "*"):
+            take()
+            terms.append(primary())
+        return terms[0] if len(terms) == 1 else ("and", *terms)
+
+    def exclusive():
+        terms = [conjunction()]
+        while peek() == "^":
+            take()
+            terms.append(conjunction())
+        return terms[0] if len(terms) == 1 else ("xor", *terms)
+
+    def disjunction():
+        terms = [exclusive()]
+        while peek() in ("|", "+"):
+            take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else ("or", *terms)
+
+    tree = disjunction()
+    if peek() is not None:
+        raise SystemExit(f"eco_netlist: unparsed Liberty function {text}")
+    return tree
+
+
+def function_pins(tree):
+    if tree[0] == "pin":
+        return {tree[1]}
+    if tree[0] == "const":
+        return set()
+    return set().union(*(function_pins(t) for t in tree[1:]))
+
+
+def smt_of(tree, inputs):
+    kind = tree[0]
+    if kind == "pin":
+        return inputs[tree[1]]
+    if kind == "const":
+        return "true" if tree[1] else "false"
+    if kind == "not":
+        return f"(not {smt_of(tree[1], inputs)})"
+    return f"({kind} {' '.join(smt_of(t, inputs) for t in tree[1:])})"
+
+
 ONES = np.full(WORDS, np.uint64(2 ** 64 - 1), dtype=np.uint64)
 ZEROS = np.zeros(WORDS, dtype=np.uint64)
 
@@ -231,6 +525,11 @@ def main():
     parser.add_argument("--tcl", required=True, help="edits, as calls of the ECO stage's procedures")
     parser.add_argument("--summary", required=True, help="counts and lists, as JSON")
     parser.add_argument("--prefix", default="eco_", help="prefix of new instance and net names")
+    parser.add_argument("--prove-rlimit", type=int, default=30000000,
+                        help="resource limit of the solver for one proof (about 6 s)")
+    parser.add_argument("--debug-queries", help="prefix of files for the first undecided or refuted proofs")
+    parser.add_argument("--prove-unit", action="append", default=[],
+                        help="a unit whose kept pins are proved too, beside the units with a change")
     args = parser.parse_args()
 
     liberty = Liberty(args.lib)
@@ -288,6 +587,41 @@ def main():
         # A cell's own output wins over the outputs of its repair buffers.
         if key not in db_by_signature or (is_buffered(db_by_signature[key]) and not is_buffered(net)):
             db_by_signature[key] = net
+
+    # Every match that simulation finds must also be proved: the cone of the new net against the
+    # cone of the database's net, by the solver, with pairs proved before as shared cut points.
+    def candidate(net):
+        value = new_sim.of(net)
+        if value is None:
+            return None
+        found = db_by_signature.get(signature(value))
+        if found is None or not confirmed(lambda sim: sim.of(net), lambda sim: sim.of(found), "reused nets"):
+            return None
+        return found
+
+    # The same the other way: a net of the new netlist for a net of the database
+    new_by_signature = {}
+    for net, driver in new.drivers.items():
+        if driver[0] == "port" or is_anchor(new.insts[driver[0]]["master"]):
+            continue
+        value = new_sim.of(net)
+        if value is None:
+            continue
+        ones = count_ones(value)
+        if RARE <= ones <= WORDS * 64 - RARE:
+            new_by_signature.setdefault(signature(value), net)
+
+    def db_candidate(db_net):
+        value = db_sim.of(db_net)
+        if value is None:
+            return None
+        found = new_by_signature.get(signature(value))
+        if found is None or not confirmed(lambda sim: sim.of(found), lambda sim: sim.of(db_net), "database nets"):
+            return None
+        return found
+
+    prover = Prover(new, db, liberty, candidate, db_candidate, args.prove_rlimit, args.debug_queries)
+    prover.self_test()
 
     # Anchors of the new netlist against the database's
     def anchor_key(netlist, inst):
@@ -363,10 +697,12 @@ def main():
             return memo[net]
         value = new_sim.of(net)
         if value is not None:
-            found = db_by_signature.get(signature(value))
-            if found is not None and confirmed(lambda sim: sim.of(net), lambda sim: sim.of(found), "reused nets"):
+            found = candidate(net)
+            if found is not None and prover.prove(net, found):
                 memo[net] = found
                 return found
+            if found is not None:
+                unproved_matches.append(net)
         memo[net] = new_net_name(net)
         if driver[0] not in new_cells:
             new_cells[driver[0]] = f"{args.prefix}{len(new_cells)}"
@@ -383,9 +719,20 @@ def main():
             new_nets[net] = f"{args.prefix}net_{len(new_nets)}"
         return new_nets[net]
 
-    # Anchor pins whose function changed
+    # Anchor pins whose function changed. Simulation finds them; then each pin of a unit with a
+    # change that simulation takes as kept must also be proved kept, or it is rebuilt.
+    unproved_matches = []
     reconnect = []
     changed_anchors = collections.Counter()
+    kept_pins = []
+
+    def change_pin(name, partner, pin, net):
+        target = realize(net)
+        reconnect.append((partner, pin, target))
+        changed_anchors[name.split(".")[0]] += 1
+        for copy in copies.get(partner, []):
+            reconnect.append((copy, pin, target))
+
     for name, partner in kept_anchors.items():
         inst = new.insts[name]
         for pin in new.inputs(inst):
@@ -404,12 +751,24 @@ def main():
                 continue
             if new_value is not None and db_value is not None and np.array_equal(new_value, db_value) \
                     and confirmed(lambda sim: sim.of(net), lambda sim: sim.of(db_net), "kept pins"):
+                kept_pins.append((name, partner, pin, net, db_net))
                 continue
-            target = realize(net)
-            reconnect.append((partner, pin, target))
-            changed_anchors[name.split(".")[0]] += 1
-            for copy in copies.get(partner, []):
-                reconnect.append((copy, pin, target))
+            change_pin(name, partner, pin, net)
+
+    # A refuted pin is rebuilt. A pin that the solver can't decide in its time keeps the
+    # database's logic, which every vector found equal, and is listed: the sign-off's
+    # equivalence of the final netlist decides it.
+    changed_units = set(changed_anchors) | set(args.prove_unit)
+    refuted_pins = []
+    undecided_pins = []
+    for name, partner, pin, net, db_net in kept_pins:
+        if name.split(".")[0] not in changed_units or prover.prove(net, db_net):
+            continue
+        if prover.kinds.get((net, db_net)) == "refuted":
+            refuted_pins.append(f"{partner}/{pin}")
+            change_pin(name, partner, pin, net)
+        else:
+            undecided_pins.append(f"{partner}/{pin}")
 
     # Clocks: a register whose clock comes from another gate or port than in the database joins a
     # leaf of the new one in the edit stage.
@@ -458,6 +817,12 @@ def main():
             return None
         return (enable & value) | (~enable & own)
 
+    def next_state_term(query, netlist, inst):
+        terms = [query.term(netlist, inst["pins"][pin], root=True) for pin in ("D", "DE", "Q") if pin in inst["pins"]]
+        if any(term is None for term in terms):
+            return None
+        return terms[0] if len(terms) == 1 else f"(ite {terms[1]} {terms[0]} {terms[2]})"
+
     for name, partner in enable_kind.items():
         inst = new.insts[name]
         db_inst = db.insts[partner]
@@ -466,7 +831,14 @@ def main():
         if new_value is not None and db_value is not None and np.array_equal(new_value, db_value) \
                 and confirmed(lambda sim: next_state(new, sim, inst), lambda sim: next_state(db, sim, db_inst),
                               "kept registers"):
-            continue
+            if name.split(".")[0] not in changed_units \
+                    or prover.prove_terms(lambda query: next_state_term(query, new, inst),
+                                          lambda query: next_state_term(query, db, db_inst)):
+                continue
+            if prover.last != "refuted":
+                undecided_pins.append(f"{partner}/next state")
+                continue
+            refuted_pins.append(f"{partner}/next state")
         changed_anchors[name.split(".")[0]] += 1
         if "DE" in db_inst["pins"]:
             # The database's register keeps its enable pin, held at 1 by a tie cell of its own.
@@ -702,12 +1074,35 @@ def main():
         "new_nets": len(set(new_nets.values())),
         "vectors": WORDS * 64 * BATCHES,
         "matches_refuted_by_biased_batches": dict(refuted),
+        "proofs": dict(prover.counts),
+        "proved_units": sorted(changed_units),
+        "matches_not_proved": len(unproved_matches),
+        "kept_pins_refuted": sorted(refuted_pins),
+        "kept_pins_undecided": sorted(undecided_pins),
     }
+    prover.close()
     with open(args.summary, "w") as file:
         json.dump(summary, file, indent=2)
     print(json.dumps({k: v for k, v in summary.items() if not isinstance(v, list)}))
 
 
 if __name__ == "__main__":
-    sys.setrecursionlimit(20000)
-    main()
+    # Cones and proofs recurse deeply: a thread with a large stack runs them.
+    sys.setrecursionlimit(200000)
+    threading.stack_size(1 << 29)
+    failure = []
+
+    def run():
+        try:
+            main()
+        except SystemExit as error:
+            failure.append(error)
+        except BaseException as error:
+            failure.append(error)
+            raise
+
+    worker = threading.Thread(target=run)
+    worker.start()
+    worker.join()
+    if failure:
+        raise failure[0] if isinstance(failure[0], SystemExit) else SystemExit(f"eco_netlist: {failure[0]!r}")
