@@ -419,7 +419,7 @@ class _Query:
                     return None
                 tree = prover.functions[master][pin]
                 inputs = {}
-                for p in function_pins(tree):
+                for p in sorted(function_pins(tree)):
                     n = inst["pins"].get(p, "-")
                     sub = self.term(netlist, n) if n != "-" else None
                     if sub is None:
@@ -1009,6 +1009,18 @@ def main():
         if name not in position:
             raise SystemExit(f"eco_netlist: no place for {name}")
 
+    # New cells take at least drive 2 where the library has it. Synthesis sized them for its
+    # estimate of short wires, but they sit among placed cells at the mean of their connections,
+    # and at drive 0 or 1 most of their nets broke the slew limit in the closing round, which then
+    # took a buffer for each (115 of fsync's first closing round).
+    def stronger(master):
+        match = re.match(r"(.+)_(\d+)$", master)
+        if not match or int(match.group(2)) >= 2:
+            return master
+        sizes = sorted(int(m.group(1)) for m in (re.match(re.escape(match.group(1)) + r"_(\d+)$", cell)
+                                                 for cell in liberty.functions) if m)
+        return next((f"{match.group(1)}_{size}" for size in sizes if size >= 2), master)
+
     # Edits
     edits = []
     for name in sorted(gone):
@@ -1022,6 +1034,7 @@ def main():
         cell_name = name if flop else new_cells[name]
         if flop:
             master = f"{flop.group(1)}s{flop.group(2)}_{flop.group(3)}"
+        master = stronger(master)
         x, y = position[name]
         edits.append(f"eco_make_cell {{{cell_name}}} {master} {int(x)} {int(y)}")
         for pin, net in inst["pins"].items():
@@ -1043,7 +1056,7 @@ def main():
     for cell, net, partner, own, data, enable in mux_cells:
         x, y = db.insts[partner]["x"], db.insts[partner]["y"]
         edits.append(f"eco_make_net {{{net}}}")
-        edits.append(f"eco_make_cell {{{cell}}} sky130_fd_sc_hd__mux2_1 {x} {y}")
+        edits.append(f"eco_make_cell {{{cell}}} {stronger('sky130_fd_sc_hd__mux2_1')} {x} {y}")
         edits.append(f"eco_connect {{{cell}}} A0 {{{own}}}")
         edits.append(f"eco_connect {{{cell}}} A1 {{{data}}}")
         edits.append(f"eco_connect {{{cell}}} S {{{enable}}}")
@@ -1064,7 +1077,7 @@ def main():
         "new_cells": len(new_cells) + len(tie_cells) + len(mux_cells),
         "enable_ties": len(tie_cells),
         "enable_muxes": len(mux_cells),
-        "new_cells_by_master": dict(collections.Counter(new.insts[n]["master"] for n in new_cells)),
+        "new_cells_by_master": dict(collections.Counter(stronger(new.insts[n]["master"]) for n in new_cells)),
         "added_registers": sorted(added_registers),
         "removed_registers": sorted(removed_registers),
         "removed_cells": len(gone),

@@ -78,24 +78,24 @@ $(PLS_LAYOUT)/route.sha256: $(PLS_ROUTE_INPUTS) FORCE
 
 pls-route: $(PLS_LAYOUT)/route.odb
 
-$(PLS_LAYOUT)/route.odb $(PLS_LAYOUT)/route.def $(PLS_LAYOUT)/route.v &: $(PLS_LAYOUT)/route.sha256 $(PLS_LAYOUT)/start.ok
+$(PLS_LAYOUT)/route.odb $(PLS_LAYOUT)/route.def $(PLS_LAYOUT)/route.v $(PLS_LAYOUT)/route_nets.txt &: $(PLS_LAYOUT)/route.sha256 $(PLS_LAYOUT)/start.ok
 	@mkdir -p $(PLS_LAYOUT)/reports
 	cp $(REPORTS)/*.rpt $(PLS_LAYOUT)/reports/
 	$(call pls_stage,eco_patch,flow/lib/eco_function.tcl,$(LATER_CORNERS) ECO_START_DB=$(LAYOUT_DIR)/final.odb \
 	  ECO_EDITS=$(PLS_LAYOUT)/edits.tcl)
 
-PLS_ECO_INPUTS := $(PLS_LAYOUT)/route.odb flow/lib/eco_close.tcl $(FLOW_DIR)/timing.tcl $(KIT_TCL) $(KIT_VALUES) $(SDC_FILE)
+PLS_ECO_INPUTS := $(PLS_LAYOUT)/route.odb $(PLS_LAYOUT)/route_nets.txt flow/lib/eco_close.tcl $(FLOW_DIR)/timing.tcl $(KIT_TCL) $(KIT_VALUES) $(SDC_FILE)
 
 $(PLS_LAYOUT)/eco.sha256: $(PLS_ECO_INPUTS) FORCE
 	$(call stamp,$(PLS_ECO_INPUTS),$(call settings,$(ECO_SETTINGS)))
 
-$(PLS_LAYOUT)/eco.odb $(PLS_LAYOUT)/eco.def $(PLS_LAYOUT)/eco.v &: $(PLS_LAYOUT)/eco.sha256
+$(PLS_LAYOUT)/eco.odb $(PLS_LAYOUT)/eco.def $(PLS_LAYOUT)/eco.v $(PLS_LAYOUT)/eco_nets.txt &: $(PLS_LAYOUT)/eco.sha256
 	$(call pls_stage,eco,flow/lib/eco_close.tcl,$(LATER_CORNERS) ECO_NAME=pls_turn ECO_CLOSE_IN=route ECO_CLOSE_OUT=eco)
 
 # A second closing round on the extraction of the first: the first repairs the new logic on the
 # global router's estimate of its new wires, and its last paths come out a few tens of
 # picoseconds short once those wires are routed and extracted.
-PLS_ECO2_INPUTS := $(PLS_LAYOUT)/eco.odb flow/lib/eco_close.tcl $(FLOW_DIR)/timing.tcl $(KIT_TCL) $(KIT_VALUES) $(SDC_FILE)
+PLS_ECO2_INPUTS := $(PLS_LAYOUT)/eco.odb $(PLS_LAYOUT)/eco_nets.txt flow/lib/eco_close.tcl $(FLOW_DIR)/timing.tcl $(KIT_TCL) $(KIT_VALUES) $(SDC_FILE)
 
 $(PLS_LAYOUT)/eco2.sha256: $(PLS_ECO2_INPUTS) FORCE
 	$(call stamp,$(PLS_ECO2_INPUTS),$(call settings,$(ECO_SETTINGS)))

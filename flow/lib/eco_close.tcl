@@ -35,13 +35,40 @@ proc net_signatures {block} {
   return $signatures
 }
 set before [net_signatures $block]
+set start_signatures $before
+
+# Nets that the ECO made or changed so far: those of the edit stage and of earlier rounds
+set eco_nets [dict create]
+set nets_file [open $::env(RESULTS)/$::env(ECO_CLOSE_IN)_nets.txt]
+foreach net_name [split [string trim [read $nets_file]] "\n"] {
+  dict set eco_nets $net_name 1
+}
+close $nets_file
+puts "eco: [dict size $eco_nets] nets made or changed by the ECO so far"
 
 # Repairs
 remove_fillers
 global_route -start_incremental
-# Slews are repaired with 10% to spare, since sign-off's extraction read 0.507 ns on a new net that
-# repair had left just under the 0.5 ns limit.
+# Slews and loads are repaired to their limits on every net, and with 10% to spare on the ECO's
+# nets alone, since sign-off's extraction read 0.507 ns on a new net that repair had left just
+# under the 0.5 ns limit. The start's other nets passed sign-off as they are, and a margin on them
+# too took 136 buffers on 132 nets of fsync, most of them far from the change. They are held
+# untouched while the margin is repaired.
+repair_design
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $eco_nets [$net getName]] \
+        || [$net isDoNotTouch]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend held $net
+}
 repair_design -slew_margin 10 -cap_margin 10
+foreach net $held {
+  $net setDoNotTouch 0
+}
+puts "eco: margin repaired on [dict size $eco_nets] nets, [llength $held] held"
 repair_timing -setup -setup_margin $::kit_setup_margin(detailed_route) -skip_pin_swap -skip_gate_cloning
 kit_repair_hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
 repair_test_controls
@@ -216,6 +243,17 @@ set antennas [llength [eco_antenna_pins $::env(REPORTS)/eco_antennas.rpt 0 {}]]
 puts "eco: $antennas gate pins over an antenna limit"
 
 check_clock_cells [concat $::env(CTS_TRUNK_CLOCK) $::env(CTS_PORT_CLOCKS)]
+
+# Nets made or changed by the ECO, this round's included, for the next round
+dict for {net_name pins} [net_signatures $block] {
+  if {![dict exists $start_signatures $net_name] || [dict get $start_signatures $net_name] ne $pins} {
+    dict set eco_nets $net_name 1
+  }
+}
+set nets_file [open $::env(RESULTS)/$::env(ECO_CLOSE_OUT)_nets.txt w]
+puts -nonewline $nets_file [join [lsort [dict keys $eco_nets]] "\n"]
+puts $nets_file ""
+close $nets_file
 
 write_db $::env(RESULTS)/$::env(ECO_CLOSE_OUT).odb
 write_def $::env(RESULTS)/$::env(ECO_CLOSE_OUT).def

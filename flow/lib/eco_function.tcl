@@ -389,7 +389,9 @@ foreach entry $chains {
 
 # Routing
 # Wires of every net whose pins changed or moved are taken out and routed again.
+# The list of them goes to the closing rounds, which repair these nets alone with a margin.
 set touched 0
+set touched_file [open $::env(RESULTS)/route_nets.txt w]
 dict for {net_name pins} [net_signatures $eco_block] {
   if {[dict exists $before $net_name] && [dict get $before $net_name] eq $pins} {
     continue
@@ -398,8 +400,10 @@ dict for {net_name pins} [net_signatures $eco_block] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  puts $touched_file $net_name
   incr touched
 }
+close $touched_file
 puts "eco_patch: $touched nets touched"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS)/eco_patch_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
