@@ -528,6 +528,8 @@ def main():
     parser.add_argument("--prove-rlimit", type=int, default=30000000,
                         help="resource limit of the solver for one proof (about 6 s)")
     parser.add_argument("--debug-queries", help="prefix of files for the first undecided or refuted proofs")
+    parser.add_argument("--rebuild", action="append", default=[],
+                        help="pattern of registers whose undecided kept pins are rebuilt, not kept")
     parser.add_argument("--prove-unit", action="append", default=[],
                         help="a unit whose kept pins are proved too, beside the units with a change")
     args = parser.parse_args()
@@ -761,11 +763,15 @@ def main():
     changed_units = set(changed_anchors) | set(args.prove_unit)
     refuted_pins = []
     undecided_pins = []
+    rebuilt_pins = []
     for name, partner, pin, net, db_net in kept_pins:
         if name.split(".")[0] not in changed_units or prover.prove(net, db_net):
             continue
         if prover.kinds.get((net, db_net)) == "refuted":
             refuted_pins.append(f"{partner}/{pin}")
+            change_pin(name, partner, pin, net)
+        elif any(re.search(pattern, register_name(partner)) for pattern in args.rebuild):
+            rebuilt_pins.append(f"{partner}/{pin}")
             change_pin(name, partner, pin, net)
         else:
             undecided_pins.append(f"{partner}/{pin}")
@@ -1092,6 +1098,7 @@ def main():
         "matches_not_proved": len(unproved_matches),
         "kept_pins_refuted": sorted(refuted_pins),
         "kept_pins_undecided": sorted(undecided_pins),
+        "kept_pins_undecided_rebuilt": sorted(rebuilt_pins),
     }
     prover.close()
     with open(args.summary, "w") as file:

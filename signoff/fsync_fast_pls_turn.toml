@@ -2,10 +2,7 @@ include = "signoff/fsync_fast.limits.toml"
 design = "build/pls_turn/src/designs/fsync_fast.json"
 
 # The PLS turn on release 1.2.1's routed fsync_fast (one transform per cycle), by the ECO of eco/pls_turn
-# Twice the frozen configurations' patience: the third run's equivalence left 9 registers of fsync
-# undecided in its time against the patched netlist, whose multipliers the ECO keeps from the
-# database where the netlist comparison's own solver could not decide them either.
-patience = 6
+patience = 3
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
