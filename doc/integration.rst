@@ -476,6 +476,49 @@ while ``clk0`` is stopped (specification, Read window). The block uses
 ``dout0`` only inside that window, so a top that simulates ``fsync.v`` gets
 the same results with either model.
 
+Release 1.3, the PLS turn (not yet handed over)
+-----------------------------------------------
+
+Release 1.3 changes the block's function by an ECO on the routed databases
+of release 1.2.1 (``eco/pls_turn``). Its ``fsync_fast`` layout is signed off
+(run record *PLS turn ECO, fourth sign-off run*, commit 30f6596); its
+``fsync`` layout is not, since sign-off's equivalence leaves 9 registers
+undecided, so the top should keep release 1.2.1's views until release 1.3 is
+handed over in both configurations. What follows is what changes for the top
+when it is, as far as this run's layouts show.
+
+What changes:
+
+* The decoder reads the 64 PLS symbols of codes 128 to 255 turned by +90
+  degrees against the SOF, as release 1.3 reads DVB-S2X. Bit 15 of beat 0 of
+  the configuration packet, ``pls_unturned``, selects the reading of release
+  1.2 when set. It resets to 0, and release 1.2 ignored the bit, so a packet
+  written for release 1.2 gets the turned reading (interface description,
+  Configuration packet). Codes 0 to 127 and every port's protocol are as
+  before.
+* The views come from the ECO layouts, in ``build/pls_turn/CONFIG/views/``
+  under the same file names, with their sums in ``SHA256SUMS`` there. The
+  timing models were built anew and passed their check against the block
+  (``make check-timing-model``). The clock arrivals move by about a
+  picosecond: ``clk_sym`` at ss without derate arrives from 2.7906 to
+  3.1401 ns in ``fsync`` (2.7900 to 3.1485 ns in ``fsync_fast``).
+* The LEF abstract is the same as release 1.2.1's but for the antenna
+  figures of one pin, ``in_i[7]``, whose gate area on met3 rose from 0.2475
+  to 0.7425 um2 in ``fsync`` (to 1.2375 um2 in ``fsync_fast``), so the top's
+  antenna check should read the new abstract.
+* The scan chains hold 7 (8) more flops: 9,906 in ``fsync`` and 11,300 in
+  ``fsync_fast``, the longest still 1,249 (1,422) flops.
+* The block's own setup slack at ss in func is smaller, +0.270 ns in
+  ``fsync`` and +0.208 ns in ``fsync_fast`` (+1.147 and +0.894 ns before the
+  ECO); sign-off's timing checks, the port budgets among them, pass on both
+  layouts.
+
+What does not change: the outline, the pins, their positions and layers, the
+supply straps and grid, the clocks, the modes, the constraints and port
+budgets, the resets and the number and order of the scan ports. Power on the
+sign-off workload moves by less than 0.05 mW (84.55 and 108.77 mW,
+estimates), and the static drop is the same (0.1405% and 0.0688%).
+
 Changes since release 1.1
 -------------------------
 

@@ -68,6 +68,10 @@ one before:
    equality and prove a right one before each run, or the step stops.
    Database cells that lose every reader are removed.
    A register that moves to another clock gate is marked for a new leaf.
+   New cells take at least drive 2 where the library has it, since they sit
+   at the mean of their connections with longer wires than synthesis
+   assumed. ``--rebuild PATTERN`` rebuilds the undecided kept pins of the
+   registers that match, for trials; the make rules do not use it.
 4. The edit stage (``flow/lib/eco_function.tcl``): the edits on the routed
    database, the new cells legalised with every start cell locked, each new
    or moved register joined to the nearest leaf of its clock, each new
@@ -75,7 +79,9 @@ one before:
    shorter than the longest, and the touched nets routed again.
 5. Two closing rounds (``flow/lib/eco_close.tcl``) of the frozen flow's ECO
    stage: repairs on extracted wires, antennas, and fill. The second starts
-   from the extraction of the first.
+   from the extraction of the first. Slews and loads are repaired to their
+   limits on every net and with 10% to spare on the nets that the ECO made or
+   changed, which the edit stage and each round list for the next.
 6. ``final.def``, ``final.gds`` and the hand-off views in
    ``build/pls_turn/CONFIG``, and sign-off with
    ``signoff/CONFIG_pls_turn.toml``.
@@ -87,4 +93,7 @@ run still took a net for ``read_address[9]`` of ``fsync_fast`` that differs
 from the new logic only in rare states of ``lag`` and ``count``. The solver
 refutes that match. The equivalence of the final netlist with the patched RTL
 stays a sign-off check and one of our own, and decides the undecided kept
-pins.
+pins. In the fourth run (run record *PLS turn ECO, fourth sign-off run*) it
+decided all of them in ``fsync_fast``; in ``fsync`` sign-off's comparison with
+the synthesized patched netlist left 9 registers of ``u_hdr.low_1`` undecided,
+while its comparison with the RTL and ours passed.

@@ -16,15 +16,17 @@ signoff/CONFIG.toml --release`` on the same layouts.
 
 .. table:: Releases
 
-   =======  =======  ============  ===============================================
+   =======  =======  ============  ============================================================
    Release  Commit   make signoff  Record (file)
-   =======  =======  ============  ===============================================
+   =======  =======  ============  ============================================================
    1.0      3841899  78 min        Release 1.0 (``2026-12-21-release-1.0.rst``)
    1.1      4b5ceca  72 min        Release 1.1 (``2026-12-21-release-1.1.rst``)
    1.2      5b01f0a  81 min        Release 1.2 (``2026-12-21-release-1.2.rst``)
    1.2.1    40de38b  107 min       Release 1.2.1 (``2026-12-22-release-1.2.1.rst``)
    1.3      e99bc5e  not reached   ECO third run (``2026-12-22-release-1.3-eco.rst``)
-   =======  =======  ============  ===============================================
+   1.3      30f6596  not reached   ECO fourth run (``2026-12-22-release-1.3-eco-4.rst``):
+                     (73 min)      ``fsync_fast`` signed off, ``fsync`` open
+   =======  =======  ============  ============================================================
 
 Release 1.0 holds ``fsync`` alone, two cycles per transform. It passed the
 whole sign-off with nothing pending after the npc.2 padding of ``conb_1``
