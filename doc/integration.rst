@@ -499,8 +499,8 @@ What changes:
 * The views come from the ECO layouts, in ``build/pls_turn/CONFIG/views/``
   under the same file names, with their sums in ``SHA256SUMS`` there. The
   timing models were built anew and passed their check against the block
-  (``make check-timing-model``). The clock arrivals move by about a
-  picosecond: ``clk_sym`` at ss without derate arrives from 2.7906 to
+  (``make check-timing-model``). The clock arrivals move by 3 ps or
+  less: ``clk_sym`` at ss without derate arrives from 2.7906 to
   3.1401 ns in ``fsync`` (2.7900 to 3.1485 ns in ``fsync_fast``).
 * The LEF abstract is the same as release 1.2.1's but for the antenna
   figures of one pin, ``in_i[7]``, whose gate area on met3 rose from 0.2475

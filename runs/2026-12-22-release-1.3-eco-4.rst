@@ -56,7 +56,8 @@ ECO
 
 The start check passed: the rebuilt ``final.def`` files have the sums of the
 release 1.2.1 record (``7a749e21...``, ``d95ae23f...``). The edits of this
-clone are those of the trial build of the same commit, line for line.
+clone are line for line those of the trial build made just before this
+commit on the working copy.
 
 Sign-off
 --------
