@@ -174,6 +174,10 @@ What stays open
   undecided too. Rebuilding ``low_1``'s pins from the new netlist, tried on
   the same commit's databases (``--rebuild``), took 644 new cells instead of
   332, which breaks the ``cells_added`` goal of 500; it was not routed. The
+  cone of ``u_hdr.low_1[13]``'s D has 314 cells with 17 full adders in the
+  frozen synthesized netlist and 319 with 15 in the patched one, so the
+  synthesis of the patched copy does not rebuild that multiplier as the
+  frozen run did, although it is given the frozen run's choices. The
   way on is to have the patched synthesis build ``u_hdr``'s multipliers as
   the frozen one did, so that the reference matches the kept logic.
 * Release 1.3 is not handed over: it needs both configurations signed off.
