@@ -5,8 +5,8 @@ Skarn-FSYNC integration notes
 It sits between timing recovery on its west side and the carrier loop on its
 east side, with the control processor's report port on the north edge and
 the symbol clock and the test pins on the south edge. It has two clocks,
-``clk_sym`` at 80 MHz and ``clk_rpt`` at 50 MHz, which are asynchronous to
-each other, and one supply pair, ``vccd1`` and ``vssd1``. This page gives
+``clk_sym`` at 80 MHz and ``clk_rpt`` at 35 to 50 MHz, which are
+asynchronous to each other, and one supply pair, ``vccd1`` and ``vssd1``. This page gives
 what the top level must provide and what it gets. The ports themselves are
 described in the interface description.
 

@@ -31,7 +31,7 @@ Ports
    ``seed_corr_i``     out  16     clk_sym    real part of the seed correlation
    ``seed_corr_q``     out  16     clk_sym    imaginary part of the seed correlation
    ``seed_pls``        out  8      clk_sym    decoded PLS code
-   ``clk_rpt``         in   1                 report clock, 50 MHz
+   ``clk_rpt``         in   1                 report clock, 35 to 50 MHz
    ``rst_rpt_n``       in   1      async      reset of the report domain, active low
    ``rpt_valid``       out  1      clk_rpt    report word offered
    ``rpt_ready``       in   1      clk_rpt    report word can transfer
@@ -102,9 +102,11 @@ Symbol output
 -------------
 
 Symbols leave in the order they came, each 6,121 symbols after it was
-accepted, so output beat ``k`` carries input symbol ``k``. ``out_valid``
-stays low until 6,122 symbols have been accepted after a reset of
-``clk_sym``. The output holds two symbols. While it is full, ``in_ready``
+accepted, so output beat ``k`` carries input symbol ``k``. Symbol ``k`` is
+offered in cycle 4 of the lag in which symbol ``k + 6,121`` is accepted (the
+acceptance being cycle 0), or once the symbols ahead of it have left.
+``out_valid`` stays low until 6,122 symbols have been accepted after a reset
+of ``clk_sym``. The output holds two symbols. While it is full, ``in_ready``
 stays low, so back-pressure on the output stops the input and the line, and
 no symbol is lost or repeated.
 
@@ -169,7 +171,9 @@ straight through.
    ``rst_rpt_n``    ``rpt_valid`` and the acknowledge go low. The symbol domain runs on, and
                     reports made meanwhile replace each other. A report whose request is
                     still high after the reset is delivered again, so the last report before
-                    the reset can arrive twice.
+                    the reset can arrive twice. A word in ``rpt_data`` that has not
+                    transferred is lost if its request has already fallen, and no flag
+                    marks it.
    ===============  ==========================================================================
 
 No port takes a transfer while the logic behind it is in reset. The first

@@ -238,9 +238,9 @@ keeps at most one open candidate:
 1. A lag whose metric is at least the threshold opens a candidate when there
    is none, and the header decoder starts on it.
 2. While a candidate for lag ``L`` is open, lags ``L+1`` to ``L+120`` can
-   replace it with a strictly larger metric. The decoder then restarts on the
-   new lag, and the count of 120 starts again from it. A tie keeps the
-   earlier lag.
+   replace it with a strictly larger metric, whatever the lag's own
+   threshold. The decoder then restarts on the new lag, and the count of 120
+   starts again from it. A tie keeps the earlier lag.
 3. After lag ``L+120`` has been evaluated, the candidate is closed. Its seed
    and metric are frozen with the lag's sequence number, and the next lag can
    open a new candidate.
@@ -672,12 +672,13 @@ Clocks, resets and modes
    ``clk_rpt``  ``clk_rpt``  20 ns (func), 50 ns (shift)     report output registers
    ===========  ===========  ==============================  ===========================
 
-The clocks are asynchronous. Each has an active-low reset, ``rst_sym_n`` and
-``rst_rpt_n``, asserted asynchronously and released through a two-stage
-synchronizer. The report crosses by a four-phase request and acknowledge,
-each through a two-flop synchronizer, with the data held in a register that
-has no reset. The interface description gives the outcome of each reset
-alone.
+The clocks are asynchronous, and ``clk_rpt`` may run at any frequency from
+35 to 50 MHz, with any phase to ``clk_sym``. Each has an active-low reset,
+``rst_sym_n`` and ``rst_rpt_n``, asserted asynchronously and released
+through a two-stage synchronizer. The report crosses by a four-phase request
+and acknowledge, each through a two-flop synchronizer, with the data held in
+a register that has no reset. The interface description gives the outcome of
+each reset alone.
 
 The modes are ``func`` and ``shift``. Full scan has eight chains in
 ``clk_sym`` and one in ``clk_rpt``, so no chain crosses a domain, and no
