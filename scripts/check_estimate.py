@@ -62,9 +62,11 @@ def read_paths(folder):
     return rows
 
 
-def capacitance_figures(nets, pins=True):
-    """Error of the total and share of nets within NET_LIMIT, on the net capacitance that the driver
-    sees: the wires and the pins on them. pins=False judges the wires alone."""
+def capacitance_figures(nets, pins=False):
+    """Error of the total and share of nets within NET_LIMIT, on the wire capacitance as extracted.
+
+    The pins' capacitance comes from Liberty and is the same on both sides, so pins=True, which
+    adds it to both, is printed for comparison but never judged."""
     def load(row, column):
         return row[column] + (row[4] if pins else 0.0)
 
@@ -87,15 +89,15 @@ def judge(folder):
         ("estimate_net_cap", f"{100 * share:.1f}%", f"{100 * NET_SHARE:.0f}%", share >= NET_SHARE),
         ("estimate_path_delay", f"{100 * errors[worst]:+.1f}%", f"{100 * DELAY_LIMIT:.0f}%", inside == len(paths)),
     ]
-    wire_total, wire_share = capacitance_figures(nets, pins=False)
+    load_total, load_share = capacitance_figures(nets, pins=True)
     print(f"estimate: {len(nets)} nets over 100 um, wires estimated {sum(row[2] for row in nets) / 1e3:.1f} pF, "
           f"extracted {sum(row[3] for row in nets) / 1e3:.1f} pF, pins {sum(row[4] for row in nets) / 1e3:.1f} pF")
-    print(f"estimate: wires alone, not judged: total {100 * wire_total:+.1f}%, "
-          f"nets within {100 * NET_LIMIT:.0f}% {100 * wire_share:.1f}%")
-    print(f"estimate: total capacitance {100 * total:+.1f}%, limit {100 * TOTAL_LIMIT:.0f}%, "
+    print(f"estimate: wires and pins, not judged: total {100 * load_total:+.1f}%, "
+          f"nets within {100 * NET_LIMIT:.0f}% {100 * load_share:.1f}%")
+    print(f"estimate: wire capacitance total {100 * total:+.1f}%, limit {100 * TOTAL_LIMIT:.0f}%, "
           f"{'PASS' if results[0][3] else 'FAIL'}")
-    print(f"estimate: nets within {100 * NET_LIMIT:.0f}% {100 * share:.1f}%, at least {100 * NET_SHARE:.0f}%, "
-          f"{'PASS' if results[1][3] else 'FAIL'}")
+    print(f"estimate: wire capacitance of nets within {100 * NET_LIMIT:.0f}% {100 * share:.1f}%, "
+          f"at least {100 * NET_SHARE:.0f}%, {'PASS' if results[1][3] else 'FAIL'}")
     print(f"estimate: {inside} of {len(paths)} paths within {100 * DELAY_LIMIT:.0f}% of the extracted delay, worst "
           f"{100 * errors[worst]:+.1f}% ({paths[worst][0]} to {paths[worst][1]}, {paths[worst][2]:.3f} against "
           f"{paths[worst][3]:.3f} ns), {'PASS' if results[2][3] else 'FAIL'}")
@@ -222,18 +224,49 @@ def fit(folder, values_path, corner, spef_path):
         print(f"fit: {layer}   {resistance_now:7.4f} -> {per_um[index]:7.4f}  {per_um[index] / resistance_now:.3f}"
               f"    {capacitance_now:7.4f} -> {capacitance_now * factors[index]:7.4f}  {factors[index]:.3f}")
     print(f"fit: {per_um[4]:.1f} ohm a via on average")
-    print(f"fit: capacitance total {100 * before[0]:+.1f}% -> {100 * after[0]:+.1f}%, "
+    print(f"fit: wire capacitance total {100 * before[0]:+.1f}% -> {100 * after[0]:+.1f}%, "
           f"nets within {100 * NET_LIMIT:.0f}% {100 * before[1]:.1f}% -> {100 * after[1]:.1f}% (linear prediction)")
+
+
+def self_test():
+    """Judges two made-up tables. Wires 5% high must pass. Half the wires 20% high and half 5% low
+    must fail on the share, although the pins, added to both sides, would bring every net within
+    15% and the total within 8%."""
+    import tempfile
+
+    outcomes = []
+    for errors, expected in (((0.05, 0.05), True), ((0.20, -0.05), False)):
+        with tempfile.TemporaryDirectory() as name:
+            folder = Path(name)
+            with (folder / "nets.tsv").open("w") as handle:
+                handle.write("net\tlength_um\testimated_ff\textracted_ff\tpins_ff\n")
+                for index in range(100):
+                    estimated = 20.0 * (1 + errors[index % 2])
+                    handle.write(f"n{index}\t150.0\t{estimated:.4f}\t20.0000\t20.0000\n")
+            with (folder / "paths.tsv").open("w") as handle:
+                handle.write("startpoint\tendpoint\testimated_delay_ns\textracted_delay_ns\t"
+                             "estimated_slack_ns\textracted_slack_ns\n")
+                for index in range(PATH_COUNT):
+                    handle.write(f"a{index}\tb{index}\t5.100\t5.000\t1.000\t1.100\n")
+            outcomes.append(judge(folder) == expected)
+    passed = all(outcomes)
+    print(f"estimate: self-test {'PASS' if passed else 'FAIL'}")
+    return 0 if passed else 1
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", required=True, type=Path, help="folder of check_estimate.tcl")
+    parser.add_argument("--out", type=Path, help="folder of check_estimate.tcl")
+    parser.add_argument("--self-test", action="store_true", help="judge made-up tables, one good, one bad")
     parser.add_argument("--fit", action="store_true", help="fit per-layer values instead of judging")
     parser.add_argument("--values", type=Path, default=Path("build/kit/kit_values.tcl"))
     parser.add_argument("--corner", default="max", help="extraction corner of the values")
     parser.add_argument("--spef", type=Path, help="extraction read by the check (default OUT/extracted.spef)")
     args = parser.parse_args()
+    if args.self_test:
+        return self_test()
+    if args.out is None:
+        parser.error("--out is needed")
     if args.fit:
         fit(args.out, args.values, args.corner, args.spef or args.out / "extracted.spef")
         return 0

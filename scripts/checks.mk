@@ -23,7 +23,7 @@ define layout_check
 	@grep -E '^$(1):' $(CHECK_DIR)/$(1)/$(1).log
 endef
 
-.PHONY: report-paths check-scan-ports check-clock check-estimate check-estimate-fit check-margins scan-shift four-state own-checks
+.PHONY: report-paths check-scan-ports check-clock check-estimate check-estimate-fit check-estimate-spread check-margins scan-shift four-state own-checks
 
 check-clock: $(KIT_VALUES)
 	$(call layout_check,clock,scripts/check_clock.tcl)
@@ -43,6 +43,10 @@ check-estimate: $(KIT_VALUES)
 check-estimate-fit:
 	$(PYTHON) scripts/check_estimate.py --out $(CHECK_DIR)/estimate --fit --values $(KIT_VALUES) \
 	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
+
+# Spread of the last check-estimate's misses, and fits on the detailed routes
+check-estimate-spread:
+	$(PYTHON) scripts/estimate_spread.py --out $(CHECK_DIR)/estimate --spef $(or $(CHECK_SPEF),$(CHECK_DIR)/estimate/extracted.spef)
 
 check-margins:
 	$(PYTHON) scripts/check_margins.py --kit $(KIT_TCL) --reports $(REPORTS) --signoff $(SIGNOFF_REPORT) \

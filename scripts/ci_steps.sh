@@ -31,6 +31,10 @@ function_status() {
 python3 model/check_model.py > "$out/model.log" 2>&1
 report model $?
 
+# Estimate check on a good and a bad made-up table
+python3 scripts/check_estimate.py --self-test > "$out/estimate-self-test.log" 2>&1
+report estimate-self-test $?
+
 # Technology set-up
 # Every make call rewrites the kit's stamp as it starts, and two calls that start together can
 # delete each other's copy and fail. The kit is therefore built once here, and the makes below,
