@@ -56,6 +56,12 @@ the final netlists with the RTL, with the tree builder's clock-gate copies
 merged back into their gates for the proof, the gate-level bench from random
 starts 4 and 5, and the power and static IR drop of scan shift.
 
+Judged on the wires alone, as the estimate check does from commit af8f1c6,
+the share of long nets whose estimated capacitance is within 15% of the
+extraction misses nine in ten on release 1.2.1's layouts (83.6% and 84.1%)
+and on the PLS turn ECO's (record *Estimate against extraction on the wires
+alone*).
+
 RTL freeze was declared again at commit 55570a5, which ends the work on the
 transform rate and on detection over the whole offset range. From then on an
 RTL change needs a reason from a report, a review or a failing test, written

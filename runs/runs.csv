@@ -30,3 +30,4 @@ release-1.2,2026-12-21,5b01f0a,signoff,1.147,0.000,0.135,0,0,658995,"fsync and f
 release-1.2.1,2026-12-22,40de38b,signoff,1.147,0.000,0.135,0,0,658995,"layouts of release 1.2 (DEF, netlists and views identical; GDS and SPEF differ in dates only); make signoff in a clean clone (107 min): SIGNOFF PASS 29 passed each, own checks all pass with three new ones: final netlist equivalence (clock-gate copies merged, exit 0 both), gate-level runs from seeds 4 and 5 (24 of 24 each), scan shift power 87.92 and 94.51 mW and drop 0.156% and 0.155% (estimates); release runs SIGNOFF PASS 30 passed each (56 and 61 min)"
 pls-turn-eco-3,2026-12-22,e99bc5e,signoff,0.183,0.000,,0,0,,"PLS turn ECO, make signoff in a clean clone on a new machine: frozen DEF sums of release 1.2.1 reproduced; fsync SIGNOFF FAIL on equiv (9 registers undecided) and goal cells_added 508 > 500, all else pass, power 84.56 mW, IR 0.1405% (estimates); fsync_fast SIGNOFF FAIL on equiv, rtl and gatesim at u_hdr.read_address[9] (a reused net wrongly matched), setup +0.475 ns, power 108.80 mW; own checks, views and release runs not read or not run; release 1.3 not reached"
 pls-turn-eco-4,2026-12-22,30f6596,signoff,0.208,0.000,0.135,0,0,,"PLS turn ECO, make signoff in a clean clone (73 min): netlist comparison's matches proved by Z3 (one wrong net of fsync_fast refuted), new cells at drive 2, slew margin on ECO nets alone; fsync_fast SIGNOFF PASS 30 passed, setup +0.208 ns, cells_added 456, power 108.77 mW (estimate); fsync SIGNOFF FAIL on equiv alone (9 u_hdr.low_1 registers undecided against the patched synthesis; rtl and own equivalence pass), setup +0.270 ns, cells_added 464, power 84.55 mW (estimate); own checks and views pass on both; fsync_fast release run SIGNOFF PASS 31 passed (31 min); fsync release run not made"
+estimate-wires,2026-12-23,af8f1c6,own-checks,,,,,,,"estimate check judges the wires alone: on release 1.2.1's rebuilt layouts (DEF sums equal) with sign-off's ss extraction, nets within 15% 83.6% (fsync) and 84.1% (fsync_fast), FAIL against 90%, listed; PLS turn ECO layouts 83.7% and 83.9%; totals -1.3% -1.7% -1.1% -1.7%, worst path +2.4% +2.1% +2.7% +2.1%; refit predicts 83.5% and 84.3%; no layout change, no whole sign-off"
