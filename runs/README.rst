@@ -90,4 +90,5 @@ wall-clock times on the same 15 cores.
    fe29f1c  8 min 5 s    nothing
    24c5b1f  14 min 7 s   six gate-level runs on other cores
    9a46f69  11 min 52 s  nothing
+   7229828  5 min 59 s   nothing
    =======  ===========  ===================================================
